@@ -52,14 +52,45 @@ ci-flow:
 	$(MAKE) early-top
 
 # sign-off of both levels from the routed databases, then the own checks
-# Every part runs even when one fails, and the target fails if any did.
+# Every part runs even when one fails, and the target fails if any did. The tile is built
+# first, since every part reads it; its sign-off then runs beside the top's build, and the
+# top's sign-off beside the scan, X and layout checks. Flat timing (two sessions of up to
+# 14 GB each) runs last and alone. Parts that run side by side only read what the
+# stages before them built, and each stage is skipped when its inputs are unchanged.
 SIGNOFF_PARTS := signoff-tile signoff-top scan-shift xprop flat-timing final-checks
+SIGNOFF_LOGS := build/signoff/parts
 .PHONY: $(SIGNOFF_PARTS)
 
+SIGNOFF_STAMP = echo "make signoff: $(1) at $$(date -u +%H:%M:%S)"
+
 signoff:
-	@failed=""; for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	$(call SIGNOFF_STAMP,tile build starts); \
+	if ! $(MAKE) --no-print-directory tile-gds tile-views; then \
+	  echo "make signoff: FAIL in tile-gds (every part reads the tile)"; exit 1; \
+	fi; \
+	$(call SIGNOFF_STAMP,signoff-tile starts beside top-gds); \
+	$(MAKE) --no-print-directory signoff-tile >$(SIGNOFF_LOGS)/signoff-tile.log 2>&1 & tile_job=$$!; \
+	$(MAKE) --no-print-directory top-gds || failed="$$failed top-gds"; \
+	$(call SIGNOFF_STAMP,top-gds ends); \
+	wait $$tile_job || failed="$$failed signoff-tile"; \
+	cat $(SIGNOFF_LOGS)/signoff-tile.log; \
+	$(call SIGNOFF_STAMP,signoff-tile ends); \
+	if [ -n "$$(echo $$failed | grep -w top-gds)" ]; then \
+	  failed="$$failed signoff-top scan-shift flat-timing final-checks (not run: no top GDS)"; \
+	  $(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
+	else \
+	  $(call SIGNOFF_STAMP,signoff-top starts beside scan-shift xprop final-checks); \
+	  $(MAKE) --no-print-directory signoff-top >$(SIGNOFF_LOGS)/signoff-top.log 2>&1 & top_job=$$!; \
+	  for part in scan-shift xprop final-checks; do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  done; \
+	  wait $$top_job || failed="$$failed signoff-top"; \
+	  cat $(SIGNOFF_LOGS)/signoff-top.log; \
+	  $(call SIGNOFF_STAMP,signoff-top ends; flat-timing starts); \
+	  $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	fi; \
+	$(call SIGNOFF_STAMP,all parts end); \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
