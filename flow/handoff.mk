@@ -65,6 +65,11 @@ handoff-views:
 	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_DIR)/mlsd_top/mlsd_top.gds
 	$(call HANDOFF_SPEF,mlsd_top,$(HANDOFF_TOP_BUILD))
 	$(call HANDOFF_LEVEL_VIEWS,mlsd_top,$(HANDOFF_TOP_BUILD))
+	for corner in ss tt ff; do \
+	  $(call HANDOFF_LOGGED,mlsd_top_liberty_$$corner,env HANDOFF_CORNER=$$corner HANDOFF_BUILD=$(HANDOFF_TOP_BUILD) \
+	    HANDOFF_OUT=$(HANDOFF_DIR)/mlsd_top HANDOFF_TILE=$(HANDOFF_DIR)/mlsd_tile \
+	    $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl) || exit 1; \
+	done
 
 handoff-readback:
 	@mkdir -p $(HANDOFF_DIR)/logs

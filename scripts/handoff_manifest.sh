@@ -16,7 +16,7 @@ stages=$(cat "$views"/mlsd_tile_ss.stage "$views"/mlsd_tile_tt.stage "$views"/ml
   echo "Salakot-MLSD hand-off views"
   echo
   echo "Commit: $commit ($tree)"
-  echo "Tile timing models written from the tile's ${stages% } database"
+  echo "Tile timing models written from the tile's ${stages% } database; the top's from its final database"
   echo "Read back by make handoff in OpenROAD (LEF), OpenSTA (netlist, Liberty, SPEF, SDC) and KLayout (GDS),"
   echo "with the logs in logs/"
   echo

@@ -111,19 +111,54 @@ foreach port [get_ports scan_out*] {
 result "scan chains" [expr {[llength $tied] == 0}] \
   "[llength [get_ports scan_out*]] scan_out ports, driven by a tie cell: [some $tied]"
 
-# tile timing models against the tile's netlist
-if {$level eq "mlsd_tile"} {
-  foreach corner $handoff_corners {
-    set lib_file $dir/mlsd_tile_$corner.lib
-    if {![quiet_step "liberty $corner" {read_liberty -corner $corner $lib_file}]} {
+# the level's own timing models against its netlist
+foreach corner $handoff_corners {
+  set lib_file $dir/${level}_$corner.lib
+  if {![file exists $lib_file]} {
+    result "model $corner" 0 "$lib_file is missing"
+    continue
+  }
+  if {![quiet_step "model $corner" {read_liberty -corner $corner $lib_file}]} {
+    continue
+  }
+  set lib_pins [get_lib_pins -quiet ${level}_$corner/$level/*]
+  set lib_ports [bit_names [lmap pin $lib_pins {get_name $pin}]]
+  set missing [lmap name $ports {if {$name in $lib_ports} continue; set name}]
+  set extra [lmap name $lib_ports {if {$name in $ports} continue; set name}]
+  result "model $corner ports" [expr {[llength $lib_ports] && ![llength $missing] && ![llength $extra]}] \
+    "[llength $lib_ports] pins in ${level}_$corner/$level, missing [some $missing], extra [some $extra]"
+
+  # Each clock pin's insertion: a min_clock_tree_path and a max_clock_tree_path on
+  # both edges, the min no later than the max.
+  set lib_source [open $lib_file]
+  set lib_text [read $lib_source]
+  close $lib_source
+  foreach clock_pin [get_lib_pins -quiet ${level}_$corner/$level/*] {
+    if {![get_property $clock_pin is_clock]} {
       continue
     }
-    set lib_pins [get_lib_pins -quiet mlsd_tile_$corner/mlsd_tile/*]
-    set lib_ports [bit_names [lmap pin $lib_pins {get_name $pin}]]
-    set missing [lmap name $ports {if {$name in $lib_ports} continue; set name}]
-    set extra [lmap name $lib_ports {if {$name in $ports} continue; set name}]
-    result "liberty $corner ports" [expr {[llength $lib_ports] && ![llength $missing] && ![llength $extra]}] \
-      "[llength $lib_ports] pins in mlsd_tile_$corner/mlsd_tile, missing [some $missing], extra [some $extra]"
+    set name [get_name $clock_pin]
+    set pin_start [string first "pin(\"$name\")" $lib_text]
+    set pin_end [string first "\n    pin(" $lib_text [expr {$pin_start + 1}]]
+    if {$pin_end < 0} {
+      set pin_end [string length $lib_text]
+    }
+    set pin_text [string range $lib_text $pin_start $pin_end]
+    set tree {}
+    foreach bound {min max} {
+      set pattern [string map [list BOUND $bound] {timing_type : BOUND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([^"]*)"}]
+      if {$pin_start >= 0 && [regexp $pattern $pin_text -> rise fall]} {
+        dict set tree $bound [list $rise $fall]
+      }
+    }
+    if {[dict size $tree] != 2} {
+      result "model $corner $name insertion" 0 "no min and max clock tree path on $name in $lib_file"
+      continue
+    }
+    lassign [dict get $tree min] min_rise min_fall
+    lassign [dict get $tree max] max_rise max_fall
+    result "model $corner $name insertion" [expr {$min_rise <= $max_rise && $min_fall <= $max_fall}] \
+      "rise $min_rise to $max_rise ps, fall $min_fall to $max_fall ps"
   }
 }
 stop_on_failure
