@@ -78,9 +78,23 @@ Core          ``clk``   0.903 ns (1.107 GHz)                         10 ns
 Fabric        ``hclk``  2.5 ns (400 MHz), asynchronous to ``clk``    10 ns
 ============  ========  ===========================================  ==========
 
-``clk`` is the lane's symbol clock divided by 48. The macro builds its own clock trees from the two pins. The port budgets below count from the mean clock arrival
-at the macro's registers rather than from the pin, so the chip's tree must deliver ``clk`` to the pin earlier by
-the macro's insertion delay, which the macro's netlist and SPEF give at each corner.
+``clk`` is the lane's symbol clock divided by 48. The macro builds its own clock trees from the two pins. The
+port budgets below count from the mean clock arrival at the macro's registers rather than from the pin, so the
+chip's tree must deliver ``clk`` to the pin earlier by the macro's insertion delay. The macro's netlist and SPEF
+give it at each corner, and so do the clock tree paths of its Liberty models (run ``handoff-1``), from the pin to
+the earliest and the latest register, the registers inside the tiles included, without on-chip variation:
+
+==========  ======  ===================  ===================  ===================
+Pin         Level   SS (ps)              TT (ps)              FF (ps)
+==========  ======  ===================  ===================  ===================
+``clk``     macro   737.9 to 894.6       579.4 to 696.1       481.8 to 582.9
+``hclk``    macro   56.6 to 69.3         42.6 to 53.3         34.7 to 44.2
+``clk``     tile    208.6 to 283.0       162.0 to 214.6       134.2 to 176.1
+==========  ======  ===================  ===================  ===================
+
+The figures are for a rising edge at the pin. The tile's row is its own insertion from its ``clk`` pin, which
+the lane integration times against with the tile's SS and FF models; inside the macro the top's tree reaches
+the tiles' pins first, at SS 578 to 612 ps after the macro's ``clk`` pin.
 
 Both resets are active low and synchronous, and each can be applied alone. ``rst_n`` may come from any domain,
 because it is synchronized inside. ``ahb_hresetn`` must be deasserted synchronously to ``hclk``, as AHB requires.
@@ -133,21 +147,38 @@ Timing views and corners
 ========================
 
 The macro is timed from its own netlist with the tile's Liberty models and the macro's SPEF, under the hand-off
-SDC of each mode. Sign-off checks setup and hold in both modes at SS and FF.
+SDC of each mode. Sign-off checks setup and hold in both modes at SS and FF. For the chip, each level also has a
+Liberty timing model at each corner.
 
 ======  ================  ==============================================
 Corner  Conditions        Views
 ======  ================  ==============================================
-SS      0.63 V, 100 C     SPEF of both levels, Liberty of the tile
-TT      0.70 V, 25 C      SPEF of both levels, Liberty of the tile
-FF      0.77 V, 0 C       SPEF of both levels, Liberty of the tile
+SS      0.63 V, 100 C     SPEF and Liberty of both levels
+TT      0.70 V, 25 C      SPEF and Liberty of both levels
+FF      0.77 V, 0 C       SPEF and Liberty of both levels
 ======  ================  ==============================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same parasitics, and each says
-so in its header. The tile's Liberty of each corner is written from the final tile in a session of its own,
-because a session with several corners loaded gives every corner the slow clock-to-output. It includes the tile's
-clock insertion delay. It is written from the functional constraints without their driving cell, so the top's
-own drivers set the slews at the tile's pins.
+so in its header. Each Liberty model is written from the level's final layout and extraction in a session of its
+own, because a session with several corners loaded gives every corner the slow clock-to-output. It includes the
+level's clock insertion delay. It is written from the functional constraints without their driving cell, so the
+user's own drivers set the slews at the pins; the models describe the ``func`` mode only.
+
+The macro's model is written with the tiles' models inside it. OpenSTA's model writer chooses the earliest and
+latest clock sinks with a tile's own tree included, but writes only the arrival at that tile's pin, which gave a
+latest insertion below the earliest at SS and TT. The hand-off step therefore replaces each clock's
+``min_clock_tree_path`` and ``max_clock_tree_path`` with the bounds of the clock latency report, which adds the
+tiles' trees; the log lists each value before and after.
+
+Views that are estimates or partial:
+
+- SPEF: one extraction at the kit's single set of rules serves all three corners.
+- The tile's models: flat timing of the macro with its sixteen tile netlists found the tile's model about 52 ps
+  optimistic on the scan chain inputs of the northern tiles, where the wire from the south edge gives a slew of
+  about 133 ps. The macro's own sign-off reads the tiles through these models; the project's flat timing of the
+  whole netlist covers the difference (Salakot-MLSD Specification, Clocks, resets and modes).
+- The models hold no ``shift`` timing: scan shift is timed from the netlist, the SPEF and the ``shift`` SDC.
+- Power figures come from a zero-delay simulation of the workload, so glitch power is left out.
 
 The sign-off constraints take the mean clock arrival from a script that measures it on the layout. The hand-off
 SDC replaces that measurement with the clock pin of the register nearest the mean at SS, TT and FF in the final
@@ -241,7 +272,7 @@ LEF      ``mlsd_top.lef``, abstract                  ``mlsd_tile.lef``, abstract
 Netlist  ``mlsd_top.v``                              ``mlsd_tile.v``                              OpenSTA
 SPEF     ``mlsd_top_ss.spef``, ``_tt``, ``_ff``      ``mlsd_tile_ss.spef``, ``_tt``, ``_ff``      OpenSTA
 SDC      ``mlsd_top.func.sdc``, ``.shift.sdc``       ``mlsd_tile.func.sdc``, ``.shift.sdc``       OpenSTA
-Liberty                                              ``mlsd_tile_ss.lib``, ``_tt``, ``_ff``       OpenSTA
+Liberty  ``mlsd_top_ss.lib``, ``_tt``, ``_ff``       ``mlsd_tile_ss.lib``, ``_tt``, ``_ff``       OpenSTA
 =======  ==========================================  ===========================================  ============
 
 Every view is read back by the tool that consumes it, and the target fails if one cannot be read:
@@ -250,7 +281,8 @@ Every view is read back by the tool that consumes it, and the target fails if on
   have a pin of the same direction on the outline, with no other signal pin, and ``VDD`` and ``VSS`` must be there.
 - OpenSTA links each netlist on the kit's cells at SS, TT and FF, the top's with the tile's Liberty, and reads each
   corner's SPEF and each mode's SDC. Any warning fails the step. A driver may stay without parasitics only where its
-  net has no load, such as an unused AHB-Lite input. The tile's Liberty pins must match its netlist's ports.
+  net has no load, such as an unused AHB-Lite input. Each level's Liberty pins must match its netlist's ports,
+  and each clock pin's earliest insertion must not exceed its latest on either edge.
 - KLayout finds one top cell of the level's name, with content, whose bounding box equals the LEF size. In the
   top's GDS it finds sixteen instances of the tile's cell, with the same content as the tile's own GDS.
 
