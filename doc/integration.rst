@@ -294,7 +294,8 @@ database from which the tile's timing models were written. The logs of every ste
 Open items
 ==========
 
-The macro is not signed off. At the first full sign-off of both levels (runs ``signoff-tile-1`` and
-``signoff-top-1``) these remain open: gate-level simulation at both levels, hold at FF short by 2.5 ps on two scan
-paths of the top, 156 pins of the top's spine over the 320 ps slew limit at SS, and 2,304 n-wells of the top
-without a tap. The project's pending list carries each with its figure. No release of these views has been made.
+The macro is not signed off. The tile passes every sign-off check. At the macro, every check passes but one item
+of LVS: the sign-off command reports the 2,304 n-wells inside the sixteen tiles as untapped, although each holds
+taps and the tile's own run finds them tapped. The project's pending list carries it as a fault of the command,
+and the project's own well check, which finds every well of the macro's GDS tapped, stands in for it. The views
+above are those of release 1.0, built from an empty build folder (runs ``clean-signoff-1`` and ``handoff-1``).

@@ -28,6 +28,10 @@ top-trunk-trial    mlsd_top    global route   +93.3      0          +20.2 FF    
 top-route-3        mlsd_top    routed, ECO    +70.0      0          +8.4 FF     0          0     13,846 cells
 signoff-top-3      mlsd_top    sign-off       +95.8      0          +9.4 FF     n/a        0     196,524 die
 own-checks-3       both        own checks     +0.2 flat  0          +8.9 FF     n/a        n/a   n/a
+top-trunk-trial-2  mlsd_top    routed, ECO    +25.7      0          +11.3 FF    0          0     1,586 hold buffers
+clean-signoff-1    both        make signoff   +7.8       0          +8.9 FF     n/a        0     10,052 + 196,524
+handoff-1          both        views          n/a        n/a        n/a         n/a        n/a   n/a
+release-1          both        release        +7.8       0          +8.9 FF     n/a        0     n/a
 =================  ==========  =============  =========  =========  ==========  =========  ====  ================
 
 Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``top-place-1.rst``, ``bench-mutants.rst``,
@@ -35,5 +39,6 @@ Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``t
 ``own-checks-1.rst``, ``gatesim-1.rst``, ``wells-1.rst``, ``top-route-2.rst``, ``signoff-tile-2.rst``,
 ``signoff-top-2.rst``, ``own-checks-2.rst``, ``tile-rebuild-1.rst``,
 ``power-ss-1.rst``, ``top-trunk-trial.rst``, ``top-route-3.rst``, ``signoff-top-3.rst``,
-``own-checks-3.rst``. The DRC column counts the router's markers; the decks' own DRC is in the
+``own-checks-3.rst``, ``top-trunk-trial-2.rst``, ``clean-signoff-1.rst``, ``handoff-1.rst``, ``release-1.rst``.
+The DRC column counts the router's markers; the decks' own DRC is in the
 sign-off records.

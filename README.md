@@ -14,12 +14,13 @@ The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
-**The design is not signed off.** The tile gives SIGNOFF PASS (`runs/signoff-tile-2.rst`). The top gives
-SIGNOFF OPEN (`runs/signoff-top-3.rst`): every check passes but one item of `lvs`, where the sign-off command counts the n-wells inside the
-sixteen tiles as untapped although every one holds taps (`runs/wells-1.rst`). That row stands in
-`signoff/pending` as a fault of the command, and the project's own well check stands in for it. Of the
-project's own checks all pass on the same databases (`runs/own-checks-3.rst`). `make signoff` has not yet run
-in one piece from a clean checkout.
+**Release 1.0** is declared below (`runs/release-1.rst`). **The design is not signed off.** From an empty
+build folder, `make signoff` rebuilt both levels and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top,
+and every own check passed (`runs/clean-signoff-1.rst`). The only open item is one item of the top's `lvs`, where
+the sign-off command counts the n-wells inside the sixteen tiles as untapped although every one holds taps
+(`runs/wells-1.rst`). That row stands in `signoff/pending` as a fault of the command, the project's own well check
+stands in for it, and `signoff run --release` on the top fails on it alone. The hand-off views of both levels
+were written from that build and read back (`runs/handoff-1.rst`).
 
 ## RTL freeze and outlines
 
@@ -30,41 +31,43 @@ figures in the floorplan scripts, derived in the specification (Floorplan): the 
 
 ## Targets and results
 
-Figures come from the runs named, each of which gives its commit. The tile's figures are from the routed tile
-of `tile-route-1` (flow of commit 38247d3, unchanged since), the top's from `top-route-3` (commit 05ff724).
+Every figure below comes from `clean-signoff-1`, the run of `make signoff` from an empty build folder on commit
+0f8b8e2, unless another run is named. Its routed tile and top are the same as those of `tile-route-1` and
+`top-route-3` (same final DEF and netlist).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 12 symbols per cycle | 12.000 | `signoff-tile-2`, `signoff-top-3` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | `signoff-tile-2`, `signoff-top-3` |
-| Flat timing, top with its sixteen tiles | met in every mode and corner | every mode and corner met, worst +0.20 ps of setup at SS on the chain input `scan_in[14]` into the row-7 tile | `own-checks-3` |
-| Tile cells (planning figure) | about 36,500 | 36,505 at synthesis, 40,713 routed | `tile-synth-depth`, `tile-route-1` |
+| Sustained throughput | 12 symbols per cycle | 12.000 | |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | |
+| Flat timing, top with its sixteen tiles | met in every mode and corner | every mode and corner met, worst +0.20 ps of setup at SS on the chain input `scan_in[14]` into the row-7 tile | |
+| Tile cells (planning figure) | about 36,500 | 36,505 at synthesis, 40,713 routed | |
 | Top's own cells (planning figure) | about 7,500 | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | `top-route-3` |
-| All placed cells | none set | 544,366 | `signoff-top-3` |
+| All placed cells | none set | 544,366 | |
 | Tile outline | 126.198 x 79.650 um, 54% at floorplan | 53.9% at floorplan, 60.2% routed | `tile-route-1` |
-| Top outline | 269.68 x 728.73 um | held, routed with no marker | `top-route-3` |
-| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | `own-checks-3` |
-| Slice-column registers outside their column | 0 | 0 of 3,320 | `own-checks-3` |
-| Routing layers | tile M1 to M6, top M1 to M7 | as required | `signoff-tile-2`, `signoff-top-3` |
-| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | `signoff-tile-2`, `signoff-top-3` |
-| Power at TT, workload | none set | tile 10.87 mW, top 186.5 mW with its tiles | `signoff-tile-2`, `signoff-top-3` |
-| Power at SS, workload | none set | tile 9.18 mW, top 157.4 mW with its tiles (added up by hand, on the top of `top-route-2`) | `power-ss-1` |
-| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | `signoff-tile-2`, `signoff-top-3` |
-| Slew at SS | Liberty's 320 ps | tile met; top worst 249 ps | `signoff-top-3` |
-| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | `own-checks-3` |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | `gatesim-1` |
-| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | `gatesim-1` |
-| Router and deck DRC | clean | 0 at both levels | `signoff-tile-2`, `signoff-top-3` |
-| LVS (metal traced to pins) | clean | clean but for the check's n-well fault at the top; own well check passes | `signoff-top-3`, `wells-1` |
-| Gate-level simulation | every run passes | 22 of 22 at each level | `signoff-tile-2`, `signoff-top-3` |
+| Top outline | 269.68 x 728.73 um | held, routed with no marker | |
+| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | |
+| Slice-column registers outside their column | 0 | 0 of 3,320 | |
+| Routing layers | tile M1 to M6, top M1 to M7 | as required | |
+| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | |
+| Power at TT, workload | none set | tile 10.87 mW, top 186.5 mW with its tiles (3.54 mW in the top's clock) | |
+| Power at SS, workload | none set | tile 9.18 mW, top 157.4 mW with its tiles (added up by hand) | `power-ss-1` |
+| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | `handoff-1` |
+| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | |
+| Slew at SS | Liberty's 320 ps | met at both levels | |
+| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | |
+| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | |
+| Router and deck DRC | clean | 0 at both levels | |
+| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | `wells-1` |
+| Gate-level simulation | every run passes | 22 of 22 at each level | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | `handoff-1` |
 
 ## What is closed and what is open
 
-Closed at the tile: every check of `signoff run` (SIGNOFF PASS). Closed at the top: every check but the n-well
-item of `lvs`, including hold at FF, slew at SS, gate-level simulation and `levels`. Own checks passing:
-scan shift through all 17 chains of the routed netlists, the four-state simulation, the n-well tap check of
-both GDS files, slice columns, SLVT share, utilization and flat timing of the top with its sixteen tiles
-(`runs/own-checks-3.rst`).
+Closed at the tile: every check of `signoff run`, also with `--release` (SIGNOFF PASS). Closed at the top: every
+check but the n-well item of `lvs`. Own checks passing: scan shift through all 17 chains of the routed netlists,
+the four-state simulation, the n-well tap check of both GDS files, slice columns, SLVT share, utilization and flat
+timing of the top with its sixteen tiles.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -74,12 +77,30 @@ Open, each in `signoff/pending` with its figure and cause:
 - two control mutants of the top's draw (the table's write enable) that no sequence at the top's ports can
   show, answered by the tile-level bench and argued in the design review (V1).
 
-The flat margin of +0.20 ps is thin; a clock trunk up the spine, tried at global route with far fewer hold
-buffers, is recorded in `runs/top-trunk-trial.rst` and is not in the flow yet.
+The flat margin on the chain inputs is thin. A clock trunk up the spine cut the top's hold buffers from 3,848 to
+1,586 once routed, but took 44 ps from the chain inputs and has not been signed off (`runs/top-trunk-trial-2.rst`);
+it is not in the flow.
 
-Not run yet: `make signoff` and `make handoff` in one piece from a clean checkout, and a release
-run. The tile alone has been rebuilt from an empty build folder and reproduced the same routed DEF, netlist and
-margins (`runs/tile-rebuild-1.rst`).
+## Release 1.0
+
+Release 1.0 is the commit that adds this section with its records. It holds the RTL frozen at 493cc55, its
+testbenches, the constraints of both modes, the flows of both levels, the sign-off configurations and the
+hand-off target. From a clean checkout,
+`make signoff` rebuilds both levels and runs every check in about 4 h 15 min on 15 cores, and `make handoff` then
+writes the views in under 10 minutes (`runs/clean-signoff-1.rst`, `runs/handoff-1.rst`).
+
+The release is not signed off. `signoff run --release` gives SIGNOFF PASS at the tile and SIGNOFF FAIL at the top,
+on the n-well item of `lvs` alone, which is a fault of the command and stays in `signoff/pending`
+(`runs/release-1.rst`). Chip integration should also know these limits:
+
+- Flat timing of the top with its tiles meets setup at SS with +0.20 ps on the chain input `scan_in[14]`. The
+  top's flow bounds the chain inputs at 130 ps for that reason, where the budget is 90 ps.
+- The tile's Liberty model reads the chain inputs of the northern tiles about 52 ps optimistic against its
+  netlist, at the 133 ps slew that the wire from the south edge brings. Flat timing covers it.
+- The three SPEF files of a level hold one extraction, since the kit has one set of rules.
+- The Liberty models describe the `func` mode only. The top's model has its clock insertion taken from the clock
+  latency report, because the model writer left the tiles' trees out of it (`runs/handoff-1.rst`).
+- Power comes from a zero-delay simulation of the workload, and the top's figure at SS was added up by hand.
 
 ## Test command
 
@@ -89,8 +110,8 @@ margins (`runs/tile-rebuild-1.rst`).
 and vector check, a four-state Icarus simulation (`make xprop`), the bench, mutants and coverage at each level
 (`signoff run --only lock,design,bench,mutants,coverage`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
-placed tile and the placed top, and the top's floorplan and scan checks. It took 17.8 minutes from a clean clone
-of 493cc55 on 15 cores, with other runs on the machine.
+placed tile and the placed top, and the top's floorplan and scan checks. It took 14.2 minutes from a clean clone
+of d34482b on 15 cores, with a release run of the top on the machine.
 
 ## Other targets
 
@@ -99,15 +120,18 @@ of 493cc55 on 15 cores, with other runs on the machine.
   routed netlists (`scripts/scan_shift_sim.sh`), the four-state simulation, flat timing of the routed top with
   its sixteen routed tiles in OpenSTA against each level alone (`scripts/flat_timing.sh`), the n-well tap check
   of each final GDS (`scripts/check_wells.py`, which stands in for the command's `wells` item at the top), and
-  the slice-column, SLVT and utilization checks of each routed level. No SDC of the project limits clock-path slew, so no own
-  clock-slew check runs; the kit's 60 ps limit at TT is judged by `signoff`.
-- `make handoff` writes the hand-off views of both levels and reads each back (`doc/integration.rst`).
+  the slice-column, SLVT and utilization checks of each routed level. The tile's sign-off runs beside the top's
+  build, the top's beside the scan, X and layout checks, and flat timing alone, since its two sessions take up to
+  14 GB each. No SDC of the project limits clock-path slew, so no own clock-slew check runs; the kit's 60 ps
+  limit at TT is judged by `signoff`.
+- `make handoff` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both
+  levels into `build/handoff` and reads each back (`doc/integration.rst`).
 - `make model`, `make vectors` (rewrites `tests/cases/` from `model/gen_cases.py`), `make tile-place`,
   `make top-place`, `make tile-checks`, `make top-checks`.
 
 ## Tools
 
-- `signoff` (1.6), the sign-off command that judges both levels; `signoff/mlsd_tile.toml` and
+- `signoff` (1.6d), the sign-off command that judges both levels; `signoff/mlsd_tile.toml` and
   `signoff/mlsd_top.toml` configure it and include the locked limits.
 - OpenROAD-flow-scripts in `$FLOW_HOME` for synthesis, and OpenROAD and OpenSTA for the project's own stages.
 - Yosys (with read_slang), Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and
