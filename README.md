@@ -14,7 +14,7 @@ The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
-**Release 1.0** is declared below (`runs/release-1.rst`). **The design is not signed off.** From an empty
+**Release 1.0** is commit bf98a08 (`runs/release-1.rst`). **The design is not signed off.** From an empty
 build folder, `make signoff` rebuilt both levels and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top,
 and every own check passed (`runs/clean-signoff-1.rst`). The only open item is one item of the top's `lvs`, where
 the sign-off command counts the n-wells inside the sixteen tiles as untapped although every one holds taps
@@ -83,7 +83,7 @@ it is not in the flow.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section with its records. It holds the RTL frozen at 493cc55, its
+Release 1.0 is commit bf98a08, tagged `v1.0`. It holds the RTL frozen at 493cc55, its
 testbenches, the constraints of both modes, the flows of both levels, the sign-off configurations and the
 hand-off target. From a clean checkout,
 `make signoff` rebuilds both levels and runs every check in about 4 h 15 min on 15 cores, and `make handoff` then
