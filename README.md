@@ -78,8 +78,8 @@ Open, each in `signoff/pending` with its figure and cause:
   show, answered by the tile-level bench and argued in the design review (V1).
 
 The flat margin on the chain inputs is thin. A clock trunk up the spine cut the top's hold buffers from 3,848 to
-1,586 once routed, but took 44 ps from the chain inputs and has not been signed off (`runs/top-trunk-trial-2.rst`);
-it is not in the flow.
+1,586 once routed, but it missed flat timing by 3.93 ps on the chain inputs and its double-width wires broke the
+deck's width rule on M4 and M5 (`runs/top-trunk-trial-2.rst`), so it is not in the flow.
 
 ## Release 1.0
 
