@@ -3,9 +3,9 @@ Salakot-MLSD Integration
 ========================
 
 ``mlsd_top`` is an ASAP7 hard macro of 247.644 x 661.23 um that detects one quarter of a 53.125 GBd PAM8 lane.
-Release 1.0 of the macro is 269.68 x 728.73 um. The figures in these notes were measured on release 1.0 unless a
-later run is named; the clock insertion figures are those of the head of main, whose build is the release 1.1
-candidate.
+These notes describe release 1.1 (commit 96ce457), and their figures were measured on its build from an empty
+build folder (runs ``clean-signoff-3`` and ``handoff-2``) unless another run is named. Release 1.0 (commit
+bf98a08) is 269.68 x 728.73 um, with its pins and straps at the positions that its own notes give.
 Its south edge abuts the lane equalizer, and the samples, AHB-Lite, the clocks, the resets and the test pins enter
 there. The soft bits leave at the north edge for the FEC decoder. Inside, sixteen copies of the hardened tile
 ``mlsd_tile`` sit in two columns beside a central spine. Ports, registers and cycle figures are defined in the
@@ -36,21 +36,21 @@ positions below are pin centres from the macro's south-west corner, and the LEF 
    * - South
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``
      - 38
-     - 71.82 to 98.46
+     - 60.83 to 87.47
    * - South
      - ``smp_valid``, ``smp_data``
      - 97
-     - 99.90 to 169.02
+     - 88.91 to 158.03
    * - South
      - ``hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
        ``ahb_hburst``, ``ahb_hprot``, ``ahb_hready``, ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``,
        ``ahb_hrdata``
      - 95
-     - 170.46 to 238.14
+     - 159.47 to 227.15
    * - North
      - ``soft_valid``, ``soft_data``
      - 145
-     - 82.62 to 186.30
+     - 71.63 to 175.31
 
 The east and west edges have no pins.
 
@@ -59,8 +59,8 @@ Supplies
 ========
 
 The macro has one supply net, ``VDD``, and one ground, ``VSS``. Their pins are the macro's M9 straps, 1.6 um wide
-and running from y = 1.071 um to 727.659 um. The two nets alternate with a strap of each every 21.6 um, ``VSS``
-from x = 5.68 um (13 straps) and ``VDD`` from x = 16.48 um (12 straps).
+and running from y = 1.071 um to 660.159 um. The two nets alternate with a strap of each every 21.6 um, ``VSS``
+from x = 5.68 um (12 straps) and ``VDD`` from x = 16.48 um (11 straps).
 
 The chip grid connects only to these M9 pins, either with V9 vias from its own straps on Pad, the layer above M9,
 or with M9 straps of its own in line with them. Inside the macro, M8 straps of the same width and pitch run east to
@@ -84,7 +84,7 @@ Fabric        ``hclk``  2.5 ns (400 MHz), asynchronous to ``clk``    10 ns
 ``clk`` is the lane's symbol clock divided by 48. The macro builds its own clock trees from the two pins. The
 port budgets below count from the mean clock arrival at the macro's registers rather than from the pin, so the
 chip's tree must deliver ``clk`` to the pin earlier by the macro's insertion delay. The macro's netlist and SPEF
-give it at each corner, and so do the clock tree paths of its Liberty models (run ``release-1-1``), from the pin
+give it at each corner, and so do the clock tree paths of its Liberty models (run ``handoff-2``), from the pin
 to the earliest and the latest register, the registers inside the tiles included, without on-chip variation:
 
 ==========  ======  ===================  ===================  ===================
@@ -177,10 +177,10 @@ tiles' trees; the log lists each value before and after.
 Views that are estimates or partial:
 
 - SPEF: one extraction at the kit's single set of rules serves all three corners.
-- The tile's models: flat timing of the macro with its sixteen tile netlists found the tile's model about 52 ps
-  optimistic on the scan chain inputs of the northern tiles, where the wire from the south edge gives a slew of
-  about 133 ps. The macro's own sign-off reads the tiles through these models; the project's flat timing of the
-  whole netlist covers the difference (Salakot-MLSD Specification, Clocks, resets and modes).
+- The tile's models: they give each input's setup and hold as tables of clock and pin slew, with the on-chip
+  variation derates in. On the tiles' scan chain inputs, flat timing of the macro with its sixteen tile netlists
+  and the macro timed alone with the models agree within 1 ps (run ``release-1-1``). Release 1.0's models read
+  those inputs about 52 ps optimistic at the 133 ps slew of the wire from the south edge.
 - The models hold no ``shift`` timing: scan shift is timed from the netlist, the SPEF and the ``shift`` SDC.
 - Power figures come from a zero-delay simulation of the workload, so glitch power is left out.
 
@@ -248,9 +248,10 @@ Every flip-flop is on one of 17 scan chains, and no chain mixes clocks. To shift
 ==========  ====================================  ========  =============================================  ==============
 Chain       Pins                                  Clock     Contents, in shift order                       Flip-flops
 ==========  ====================================  ========  =============================================  ==============
-c = 0..15   ``scan_in[c]``, ``scan_out[c]``       ``clk``   The four chains of tile c, then about 160 of   about 5,120
-                                                            the top's own, from beside the tile's row to
-                                                            the south band
+c = 0..15   ``scan_in[c]``, ``scan_out[c]``       ``clk``   One flip-flop of the south band beside the     about 5,120
+                                                            pin, the four chains of tile c, then about
+                                                            161 of the top's own, from beside the tile's
+                                                            row to the south band
 16          ``scan_in[16]``, ``scan_out[16]``     ``hclk``  The top's ``hclk`` flip-flops                  110
 ==========  ====================================  ========  =============================================  ==============
 
@@ -299,8 +300,9 @@ Open items
 ==========
 
 The macro is not signed off. The tile passes every sign-off check. At the macro, every check passes but one item
-of LVS: the sign-off command reports the n-wells inside the sixteen tiles (2,096 at the head of main, 2,304 in
+of LVS: the sign-off command reports the n-wells inside the sixteen tiles (2,096 in release 1.1, 2,304 in
 release 1.0) as untapped, although each holds taps and the tile's own run finds them tapped. The project's pending
 list carries it as a fault of the command, and the project's own well check, which finds every well of the
-macro's GDS tapped, stands in for it. Release 1.0's views were built from an empty build folder (runs
-``clean-signoff-1`` and ``handoff-1``), and so was the head's build (run ``clean-signoff-2``).
+macro's GDS tapped, stands in for it. The views of both releases were written from builds that began with an
+empty build folder: release 1.1 in runs ``clean-signoff-3`` and ``handoff-2``, release 1.0 in ``clean-signoff-1``
+and ``handoff-1``.
