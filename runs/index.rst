@@ -44,9 +44,9 @@ signoff-tile-3     mlsd_tile   sign-off           +7.7       0          +10.9 FF
 signoff-top-4      mlsd_top    sign-off           +66.7      0          +6.9 FF     0          0     10,130           1,648.6            163,750
 power-ss-2         both        power at SS        n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 clean-signoff-2    both        make signoff       +7.7       0          +10.9 FF    n/a        0     33,042 / 10,130  5,045.6 / 1,648.6  8,366 / 163,750
-release-1-1        both        candidate, flat    +13.6      0          +6.9 FF     n/a        0     n/a              n/a                n/a
 clean-signoff-3    both        make signoff       +7.7       0          +10.9 FF    n/a        0     33,042 / 10,130  5,045.6 / 1,648.6  8,366 / 163,750
 handoff-2          both        views              n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
+release-1-1        both        release            +7.7       0          +10.9 FF    n/a        0     n/a              n/a                n/a
 =================  ==========  =================  =========  =========  ==========  =========  ====  ===============  =================  ================
 
 Cells counts the cells of the level named (the top's own without the tiles, and in ``area-1`` also the tap and
@@ -64,6 +64,6 @@ Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``t
 ``wells-3.rst``, ``tile-route-3.rst``,
 ``signoff-tile-3.rst``, ``signoff-top-4.rst``,
 ``power-ss-2.rst``,
-``clean-signoff-2.rst``, ``release-1-1.rst``, ``clean-signoff-3.rst``, ``handoff-2.rst``.
+``clean-signoff-2.rst``, ``clean-signoff-3.rst``, ``handoff-2.rst``, ``release-1-1.rst``.
 The DRC column counts the router's markers; the decks' own DRC is in the
 sign-off records.

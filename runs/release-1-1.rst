@@ -1,8 +1,11 @@
-Release 1.1 candidate
-=====================
+Release 1.1
+===========
 
-The head of main recovers area at the function, depth, clock, constraints and targets of release 1.0. The
-changes against release 1.0 (bf98a08) are:
+Release 1.1 is commit 96ce457. It recovers area at the function, depth, clock, constraints and targets of
+release 1.0. ``make signoff`` from a clean checkout of that commit, left untouched while it ran, gave SIGNOFF
+PASS at the tile and SIGNOFF OPEN at the top on the command's n-well item alone, and every own check passed
+(``clean-signoff-3``); ``make handoff`` then wrote the views of that build and read each back (``handoff-2``).
+The changes against release 1.0 (bf98a08) are:
 
 - The tile is mapped by one delay-driven ABC pass that neither buffers nor sizes, and the flow's repair does the
   rest (``tile-map-1``).
@@ -19,11 +22,12 @@ changes against release 1.0 (bf98a08) are:
 Before and after
 ----------------
 
-Release 1.0 from ``clean-signoff-1`` and ``power-ss-1``; the head from ``clean-signoff-2`` and ``power-ss-2``.
-Hold buffers are counted by ``scripts/area_by_class.tcl`` on the routed databases.
+Release 1.0 from ``clean-signoff-1`` and ``power-ss-1``; release 1.1 from ``clean-signoff-3`` and ``power-ss-2``
+(whose databases have the same final DEF and netlist as ``clean-signoff-3``'s). Hold buffers are counted by
+``scripts/area_by_class.tcl`` on the routed databases.
 
 ========================================  ==========================  ==========================
-Figure                                    Release 1.0                 Head of main
+Figure                                    Release 1.0                 Release 1.1
 ========================================  ==========================  ==========================
 Tile cells at synthesis                   36,505                      26,544
 Tile placed cells, without taps           40,713                      33,042
@@ -42,21 +46,20 @@ Flat, worst hold at FF                    +8.89 ps                    +6.94 ps (
 Power at TT, workload (clock)             186.5 mW (38.1 mW, 20.4%)   169.4 mW (36.8 mW, 21.7%)
 Power at SS, workload (clock)             157.4 mW (32.4 mW, 20.6%)   146.6 mW (31.2 mW, 21.3%)
 Static IR drop, tile / top                0.32% / 1.73%               0.33% / 1.55%
-CI, ``bash .ci/run``                      14.2 min                    11 min 23 s
-``make signoff``, empty build folder      4 h 15 min to 4 h 50 min    2 h 40 min
+CI, ``bash .ci/run``                      14.2 min                    11 min 14 s
+``make signoff``, empty build folder      4 h 15 min to 4 h 50 min    2 h 35 min to 2 h 40 min
 ========================================  ==========================  ==========================
 
-The CI figures come from clean clones: d34482b for release 1.0, with a release run of the top beside it, and
-b60a5ab for the head, with an empty home and ``CI=true``, which places the tile with the new mapping and spread
-columns.
+The CI figures come from clean clones with an empty home and ``CI=true``: d34482b for release 1.0, with a
+release run of the top beside it, and 96ce457 for release 1.1, beside the first minutes of ``clean-signoff-3``.
+The sign-off times are those of ``clean-signoff-3`` (2 h 35 min) and ``clean-signoff-2`` (2 h 40 min).
 
 Chain inputs, flat and with the top alone
 -----------------------------------------
 
 Each tile's ``scan_in[0]`` is now driven by its chain's head flop. Flat timing follows those paths into the tile's
-first scan flop, and the top alone ends them at the tile model's pin. Sessions of ``scripts/flat_timing.tcl`` on
-the routed databases of ``tile-route-3`` and ``signoff-top-4``, which equal those of ``clean-signoff-2``, with the
-chain-input report that the script now prints (slack in ps, worst of the sixteen pins)::
+first scan flop, and the top alone ends them at the tile model's pin. The flat timing of ``clean-signoff-3``
+reported (slack in ps, worst of the sixteen pins; the TT rows are in that record)::
 
     mode   corner  check        flat         top  difference
     func   SS      setup       65.74       66.70       -0.96
@@ -72,21 +75,39 @@ The two readings agree within 1 ps, and the margins (65.7 ps of setup at SS, 114
 difference many times over. In shift mode the flat session times no path through those pins: the tile's first
 scan flop sits behind a clock gate whose SE pin the shift constraints hold at 1, and OpenSTA passes no clock edge
 through such a gate, so the flop has no clock there. The top alone times them against the tile model, and the
-sign-off command times gated registers in shift mode. The TT sessions were not run.
+sign-off command times gated registers in shift mode.
 
 Hand-off views
 --------------
 
-``make handoff`` on the databases of ``tile-route-3`` and ``signoff-top-4`` wrote the GDS, LEF, Liberty at SS,
-TT and FF, netlist, SPEF and SDC of both levels, and every read-back passed (LEF, OpenSTA with both modes' SDC,
-KLayout on both GDS files, 16 instances of the tile in the top's GDS with its full content). The macro's clock
-insertion from the ``clk`` pin is 538.6 to 648.1 ps at SS and 367.2 to 428.5 ps at FF (rising edge), and the
-tile's 193.5 to 260.4 ps and 128.2 to 162.0 ps. The views of the release build are to be written from that build.
+``make handoff`` in the clone of ``clean-signoff-3`` wrote the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and SDC of both levels from that build, and every read-back passed (``handoff-2``). The macro's clock insertion
+from the ``clk`` pin is 538.6 to 648.1 ps at SS and 367.2 to 428.5 ps at FF (rising edge), and the tile's 193.5 to
+260.4 ps and 128.2 to 162.0 ps.
+
+Release runs
+------------
+
+``signoff run --release`` on each level, in the clone and on the build of ``clean-signoff-3``, each with its own
+output folder, beside the hand-off run::
+
+    SIGNOFF PASS mlsd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mlsd_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  lvs          6 of 7 items passed, 280 s
+            fail wells: 2096 n-wells reach no tap (fill every row): 188.973,359.91 um, 188.973,360.45 um, ...
+
+The tile's release run took 15 minutes and the top's 49 minutes, from 04:00 to 04:49. Both ran ``lock`` and
+``record`` and passed them; coverage and mutants, which count the design's own bench at a release, passed at
+both levels (at the top with the two known control survivors of the table's write enable).
+
+At a release nothing may stay open, so the pending row for the top's ``wells`` item no longer turns the miss into
+an open item, and the top fails on it. It is the command's fault recorded in ``wells-1`` and ``wells-3``: the
+2,096 wells are the 131 n-wells inside each of the sixteen tiles, each of which holds taps, and
+``scripts/check_wells.py`` found all 3,317 wells of the same GDS tapped in ``clean-signoff-3``. The row stays in
+``signoff/pending``, and release 1.1, like release 1.0, is declared not signed off.
 
 Status
 ------
 
-``clean-signoff-2`` gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top on the command's n-well item
-alone, and every own check passed. Its checkout moved forward during the run, so release 1.1 is declared only on
-a run of ``make signoff`` from a clean checkout of one commit that is left untouched while it runs, with the
-hand-off views written from that build.
+Release 1.1 is commit 96ce457. ``clean-signoff-2``, whose checkout moved forward during the run, is kept as a
+record; ``clean-signoff-3`` rebuilt the same final DEF files and netlists from an untouched clean checkout.

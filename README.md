@@ -14,44 +14,46 @@ The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
-**Release 1.0** is commit bf98a08 (`runs/release-1.rst`). **The design is not signed off.** From an empty
-build folder, `make signoff` rebuilt both levels and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top,
-and every own check passed (`runs/clean-signoff-1.rst`). The only open item is one item of the top's `lvs`, where
-the sign-off command counts the n-wells inside the sixteen tiles as untapped although every one holds taps
-(`runs/wells-1.rst`). That row stands in `signoff/pending` as a fault of the command, the project's own well check
-stands in for it, and `signoff run --release` on the top fails on it alone.
+**Release 1.1** is commit 96ce457 (`runs/release-1-1.rst`). **The design is not signed off.** It recovers
+area from release 1.0 at the same function, depth, clock and targets: the tile is mapped with one delay-driven ABC
+pass that neither buffers nor sizes, its output buffer columns are spread over the output pins, both outlines are
+smaller (tile 16.8%, top 16.7%), and the top is clocked by its own trunk up the spine. From a clean checkout of
+that commit, left untouched while it ran, `make signoff` rebuilt both levels from an empty build folder and gave
+SIGNOFF PASS at the tile and SIGNOFF OPEN at the top, and every own check passed (`runs/clean-signoff-3.rst`);
+`make handoff` then wrote the views of that build and read each back (`runs/handoff-2.rst`). The only open item is
+one item of the top's `lvs`, where the sign-off command counts the n-wells inside the sixteen tiles as untapped
+although every one holds taps (`runs/wells-1.rst`, `runs/wells-3.rst`). That row stands in `signoff/pending` as a
+fault of the command, the project's own well check stands in for it, and `signoff run --release` on the top fails
+on it alone. The macro has 432,014 placed cells against 544,366 in release 1.0, and takes 169.4 mW against
+186.5 mW at TT.
 
-**The head of main** is the candidate for release 1.1, which recovers area at the same function, depth, clock and
-targets. The tile is mapped with one delay-driven ABC pass that neither buffers nor sizes, its output buffer
-columns are spread over the output pins, both outlines are smaller (tile 16.8%, top 16.7%), and the top is clocked
-by its own trunk up the spine. `make signoff` from an empty build folder gave SIGNOFF PASS at the tile and
-SIGNOFF OPEN at the top on the same n-well item alone, and every own check passed (`runs/clean-signoff-2.rst`,
-`runs/release-1-1.rst`). The macro has 432,014 placed cells against 544,366, and takes 169.4 mW against
-186.5 mW at TT. That run's checkout was moved forward while it ran, by commits that change no file the flow
-reads, so a repeat from an untouched clean checkout follows before release 1.1 is declared. Release 1.0 still
-builds from its own commit.
+**Release 1.0** is commit bf98a08 (`runs/release-1.rst`), with the same single open item, and still builds from
+its own commit.
+
+**The head of main** is release 1.1 with later documents and run records; it changes no file that the flow or the
+sign-off configuration reads, unless this file says otherwise.
 
 ## RTL freeze and outlines
 
 The RTL is frozen at commit 493cc55; the logic itself has not changed since 01bf86c. The testbench has changed
 since (assertions armed after the first core reset, two new cases), not the design. The outlines are fixed
-figures in the floorplan scripts, derived in the specification (Floorplan). At the head of main they are the
+figures in the floorplan scripts, derived in the specification (Floorplan). In release 1.1 they are the
 tile 115.182 x 72.630 um (8,366 um2) and the top 247.644 x 661.23 um (163,750 um2). Release 1.0 has the tile
 126.198 x 79.650 um (10,052 um2) and the top 269.68 x 728.73 um (196,524 um2).
 
 ## Targets and results
 
-The head's figures come from `clean-signoff-2`, a run of `make signoff` from an empty build folder whose
-checkout moved from 5afc399 to 629bff1 during the run without touching any file that the flow reads, unless
-another run is named. Its routed tile and top are those of `tile-route-3` and `signoff-top-4` (same final DEF and
-netlist). Release 1.0's come from `clean-signoff-1` (commit 0f8b8e2).
+Release 1.1's figures come from `clean-signoff-3`, the run of `make signoff` from a clean checkout of 96ce457
+with an empty build folder, unless another run is named; its routed tile and top are those of `tile-route-3` and
+`signoff-top-4` (same final DEF and netlist), so the figures of runs made on those databases hold for it.
+Release 1.0's come from `clean-signoff-1` (commit 0f8b8e2).
 
-| Target | Specification | Release 1.0 | Head of main | Run |
+| Target | Specification | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | |
 | Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | |
-| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | `release-1-1` |
+| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | |
 | Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | |
 | Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | |
 | Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | `signoff-top-4` |
@@ -64,7 +66,7 @@ netlist). Release 1.0's come from `clean-signoff-1` (commit 0f8b8e2).
 | Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | tile 0.33%, top 1.55% | |
 | Power at TT, workload | none set | 186.5 mW (38.1 mW clock) | 169.4 mW (36.8 mW clock) | `power-ss-2` |
 | Power at SS, workload | none set | 157.4 mW (32.4 mW clock), added up by hand | 146.6 mW (31.2 mW clock), added up by hand | `power-ss-2` |
-| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | `release-1-1` |
+| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | `handoff-2` |
 | Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | tile 17.0 ps, top 24.7 ps | |
 | Slew at SS | Liberty's 320 ps | met at both levels | met at both levels | |
 | Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists | |
@@ -73,51 +75,56 @@ netlist). Release 1.0's come from `clean-signoff-1` (commit 0f8b8e2).
 | Router and deck DRC | clean | 0 at both levels | 0 at both levels | |
 | LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | `wells-3` |
 | Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | written and read back from databases equal to this build's (`release-1-1`) | |
-| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 40 min (`clean-signoff-2`) | |
-| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 23 s (clean clone of b60a5ab) | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | `handoff-2` |
+| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | |
+| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | |
 
 ## What is closed and what is open
 
-At the head, closed at the tile: every check of `signoff run` (SIGNOFF PASS). Closed at the top: every check but
-the n-well item of `lvs`. Own checks passing on the same build: scan shift through all 17 chains of the routed
-netlists, the four-state simulation, the n-well tap check of both GDS files, slice columns, SLVT share,
+In release 1.1, closed at the tile: every check of `signoff run` (SIGNOFF PASS). Closed at the top: every check
+but the n-well item of `lvs`. Own checks passing on the same build: scan shift through all 17 chains of the
+routed netlists, the four-state simulation, the n-well tap check of both GDS files, slice columns, SLVT share,
 utilization, and flat timing of the top with its sixteen tiles. The same holds for release 1.0.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - the top's `lvs` item `wells`, a fault of the sign-off command: it reports the n-wells inside the tiles (2,096
-  at the head), which the tile's own run finds tapped, and `scripts/check_wells.py` finds every well of the top
-  tapped (`runs/wells-1.rst`, `runs/wells-3.rst`);
+  in release 1.1), which the tile's own run finds tapped, and `scripts/check_wells.py` finds every well of the
+  top tapped (`runs/wells-1.rst`, `runs/wells-3.rst`, and again in `clean-signoff-3` with the same command);
 - two control mutants of the top's draw (the table's write enable) that no sequence at the top's ports can
   show, answered by the tile-level bench and argued in the design review (V1).
 
-Not yet done at the head: `make signoff` from a clean checkout of one commit that is left untouched while it
-runs, and the hand-off views of that build. Release 1.1 is to be declared on that run. Not in the flow: the move of the chain inputs' hold padding from the tile to the top
-(`runs/tile-chain-1.rst`, design review C2 to C4). The chain inputs now hold +114 ps at FF, flat and alone, with
-the tile's four hold buffers on each.
+Not in the flow: the move of the chain inputs' hold padding from the tile to the top (`runs/tile-chain-1.rst`,
+design review C2 to C4). The chain inputs hold +114 ps at FF, flat and alone, with the tile's four hold buffers on
+each. The top's functional comparison holds each tile's `scan_in[0]` low, because the chain's head flop now
+drives it; that comparison also named the `ahb_hrdata` register before the hold, and why it ties that register
+to those pins has not been traced (`runs/signoff-top-4.rst`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit bf98a08. It holds the RTL frozen at 493cc55, its
-testbenches, the constraints of both modes, the flows of both levels, the sign-off configurations and the
-hand-off target. From a clean checkout,
-`make signoff` rebuilds both levels and runs every check in 4 h 15 min to 4 h 50 min on 15 cores (4 h 14 min
-in `clean-signoff-1`, 4 h 52 min in a later run from a clean checkout of bf98a08), and `make handoff` then
-writes the views in under 10 minutes (`runs/clean-signoff-1.rst`, `runs/handoff-1.rst`).
+Each release holds the RTL frozen at 493cc55, its testbenches, the constraints of both modes, the flows of both
+levels, the sign-off configurations and the hand-off target. Neither is signed off: `signoff run --release` gives
+SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, on the n-well item of `lvs` alone, which is a fault of the
+command and stays in `signoff/pending`.
 
-The release is not signed off. `signoff run --release` gives SIGNOFF PASS at the tile and SIGNOFF FAIL at the top,
-on the n-well item of `lvs` alone, which is a fault of the command and stays in `signoff/pending`
-(`runs/release-1.rst`). Chip integration should also know these limits:
+**Release 1.1** is commit 96ce457. From a clean checkout, `make signoff` rebuilds both levels and runs every
+check in 2 h 35 min to 2 h 40 min on 15 cores (`runs/clean-signoff-3.rst`; 2 h 40 min in `clean-signoff-2`), and
+`make handoff` then writes and reads back the views in 6 min 32 s (`runs/handoff-2.rst`). The release runs are in
+`runs/release-1-1.rst`. Chip integration should know these limits:
 
-- Flat timing of the top with its tiles meets setup at SS with +0.20 ps on the chain input `scan_in[14]`. The
-  top's flow bounds the chain inputs at 130 ps for that reason, where the budget is 90 ps.
-- The tile's Liberty model reads the chain inputs of the northern tiles about 52 ps optimistic against its
-  netlist, at the 133 ps slew that the wire from the south edge brings. Flat timing covers it.
 - The three SPEF files of a level hold one extraction, since the kit has one set of rules.
 - The Liberty models describe the `func` mode only. The top's model has its clock insertion taken from the clock
-  latency report, because the model writer left the tiles' trees out of it (`runs/handoff-1.rst`).
+  latency report, because the model writer leaves the tiles' trees out of it (`doc/integration.rst`).
 - Power comes from a zero-delay simulation of the workload, and the top's figure at SS was added up by hand.
+- Flat timing in `shift` mode times no path through the tiles' `scan_in[0]`, since OpenSTA passes no clock edge
+  through a clock gate whose SE is held at 1; the top alone times those pins against the tile model.
+
+**Release 1.0** is commit bf98a08. From a clean checkout, `make signoff` rebuilds both levels and runs every check
+in 4 h 15 min to 4 h 50 min on 15 cores (4 h 14 min in `clean-signoff-1`, 4 h 52 min in a later run from a clean
+checkout of bf98a08), and `make handoff` then writes the views in under 10 minutes (`runs/clean-signoff-1.rst`,
+`runs/handoff-1.rst`, `runs/release-1.rst`). Besides the limits above, flat timing of its top meets setup at SS
+with only +0.20 ps on the chain input `scan_in[14]`, and its tile's Liberty model reads the chain inputs of the
+northern tiles about 52 ps optimistic at the 133 ps slew of the wire from the south edge.
 
 ## Test command
 
@@ -127,8 +134,8 @@ on the n-well item of `lvs` alone, which is a fault of the command and stays in 
 and vector check, a four-state Icarus simulation (`make xprop`), the bench, mutants and coverage at each level
 (`signoff run --only lock,design,bench,mutants,coverage`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
-placed tile and the placed top, and the top's floorplan and scan checks. It took 11 min 23 s from a clean clone
-of b60a5ab on 15 cores, with an empty home, `CI=true` and a flow run beside it.
+placed tile and the placed top, and the top's floorplan and scan checks. It took 11 min 14 s from a clean clone
+of 96ce457 on 15 cores, with an empty home, `CI=true` and a flow run beside it.
 
 ## Other targets
 
