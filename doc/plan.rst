@@ -527,7 +527,8 @@ about 96 flip-flops and 400 to 900 cells per symbol, so D = 8 was taken as the d
 settings alone move it by about a third (26,320 to 36,492 cells at D = 8 in the same run). The ceiling of the
 size check is twice each level's first estimate. The delay-only mapping that the flow now uses gives the tile
 26,544 cells and 3,939 um2 at synthesis, and 34,531 placed cells (taps included) and 5,125 um2 at global route
-(run ``tile-map-1``).
+(run ``tile-map-1``). Release 1.1, built with it, has 33,042 placed cells per tile without taps, 10,130 of the
+top's own and 538,802 placed cells in the macro, taps aside (run ``clean-signoff-3``).
 
 ==========================================  ===========  =======
 Tile unit                                   Flip-flops   Cells

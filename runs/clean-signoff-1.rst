@@ -68,7 +68,7 @@ Mean clock arrival at SS        309 ps                  817 ps
 Clock slew at TT (limit 60)     20.4 ps                 30.7 ps
 Power at TT, workload           10.87 mW                186.5 mW with its tiles
 Static IR drop                  0.32%                   1.73%
-Placed cells                    40,713                  13,846 (544,366 with the tiles)
+Placed cells                    40,713                  13,846 (544,366 logic cells with the tiles)
 Lines and branches covered      100% and 100%           100% and 100%
 Mutants caught, all / control   100% / 100%             100% / 90%
 Deck DRC                        0                       0

@@ -24,7 +24,11 @@ Before and after
 
 Release 1.0 from ``clean-signoff-1`` and ``power-ss-1``; release 1.1 from ``clean-signoff-3`` and ``power-ss-2``
 (whose databases have the same final DEF and netlist as ``clean-signoff-3``'s). Hold buffers are counted by
-``scripts/area_by_class.tcl`` on the routed databases.
+``scripts/area_by_class.tcl`` on the routed databases. The macro's placed cells are sixteen times the tile's
+placed cells plus the top's own, taps aside, as the specification's estimate (444,000) and planning figure
+(605,000) count them. Its logic cells are the sign-off command's figure ``all_levels_cells``, sixteen times the
+tile's synthesized cells plus the top's, buffers and ties aside (16 x 26,539 + 7,390 in release 1.1). Records
+before this one called that figure "all placed cells".
 
 ========================================  ==========================  ==========================
 Figure                                    Release 1.0                 Release 1.1
@@ -36,7 +40,8 @@ Tile outline                              126.198 x 79.650 um         115.182 x 
 Tile die area                             10,052 um2                  8,366 um2 (-16.8%)
 Top outline                               269.68 x 728.73 um          247.644 x 661.23 um
 Top die area                              196,524 um2                 163,750 um2 (-16.7%)
-All placed cells (estimate 444,000)       544,366                     432,014
+Macro's placed cells, taps aside          665,254                     538,802
+Macro's logic cells, buffers aside        544,366                     432,014
 Hold buffers, tile                        2,385                       2,254
 Hold buffers, top's own                   3,848                       1,637
 Setup at SS, tile / top                   +7.8 / +95.8 ps             +7.7 / +66.7 ps

@@ -36,7 +36,7 @@ Clock slew at TT               32.3 ps (limit 60 ps)
 Power at TT, workload          186.5 mW, 173.9 mW of it the tiles, 3.55 mW the
                                top's clock
 Static IR drop                 1.82% (12.7 mV), limit 2%
-Placed cells, all levels       544,366 (13,875 of the top's own)
+Logic cells, all levels        544,366 (13,875 placed of the top's own)
 =============================  ==================================================
 
 The worst hold path at FF is now the sample input ``smp_data[68]`` into ``u_sample_input.bc_data[68]``, and the

@@ -70,7 +70,7 @@ Figure                          Release 1.0             ``signoff-top-4``
 Die                             269.68 x 728.73 um      247.644 x 661.23 um
 Die area                        196,524 um2             163,750 um2
 Top's own placed cells          13,846                  10,130
-All placed cells                544,366                 432,014
+All levels' logic cells         544,366                 432,014
 Top's own cell area             2,039.4 um2             1,648.6 um2
 Hold buffers of the top         3,848                   1,637
 Setup at SS                     +95.8 ps                +66.7 ps

@@ -24,8 +24,8 @@ SIGNOFF PASS at the tile and SIGNOFF OPEN at the top, and every own check passed
 one item of the top's `lvs`, where the sign-off command counts the n-wells inside the sixteen tiles as untapped
 although every one holds taps (`runs/wells-1.rst`, `runs/wells-3.rst`). That row stands in `signoff/pending` as a
 fault of the command, the project's own well check stands in for it, and `signoff run --release` on the top fails
-on it alone. The macro has 432,014 placed cells against 544,366 in release 1.0, and takes 169.4 mW against
-186.5 mW at TT.
+on it alone. The macro has 538,802 placed cells against 665,254 in release 1.0 (432,014 logic cells against
+544,366, buffers aside), and takes 169.4 mW against 186.5 mW at TT.
 
 **Release 1.0** is commit bf98a08 (`runs/release-1.rst`), with the same single open item, and still builds from
 its own commit.
@@ -57,7 +57,8 @@ Release 1.0's come from `clean-signoff-1` (commit 0f8b8e2).
 | Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | |
 | Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | |
 | Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | `signoff-top-4` |
-| All placed cells (planning figure) | about 605,000 (first estimate 444,000) | 544,366 | 432,014 | |
+| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 665,254 (16 x 40,713 + 13,846) | 538,802 (16 x 33,042 + 10,130) | |
+| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 544,366 (16 x 33,561 + 7,390) | 432,014 (16 x 26,539 + 7,390) | |
 | Tile outline | about 1.6:1, 54% at floorplan | 126.198 x 79.650 um (10,052 um2), 60.2% routed | 115.182 x 72.630 um (8,366 um2), 63.7% routed | |
 | Top outline | two columns of eight, channels at most 10 um | 269.68 x 728.73 um (196,524 um2) | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | |
 | SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | tile 2.14%, top 3.66% | |
