@@ -24,7 +24,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Outline at RTL freeze: 126.198 x 79.650 um, 54% utilization at floorplan, 1.6:1
+# Outline of release 1.1: 115.182 x 72.630 um, 54% utilization at floorplan, 1.6:1 (10,052 um2 at RTL freeze)
 [[goal]]
 figure = "die_area_um2"
-max = 10052.0
+max = 8366.0

@@ -69,7 +69,7 @@ figure = "sustained_gbd"
 value = "bench_symbols_per_cycle / period_clk_ns"
 min = 13.28
 
-# Outline at RTL freeze: 269.68 x 728.73 um, two columns of eight tiles beside the spine
+# Outline of release 1.1: 247.644 x 661.23 um, two columns of eight tiles beside the spine (196,525 um2 at RTL freeze)
 [[goal]]
 figure = "die_area_um2"
-max = 196525.0
+max = 163751.0
