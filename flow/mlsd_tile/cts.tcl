@@ -120,6 +120,14 @@ puts [format "cts: latest register clock %.1f ps at SS, %d delay stages added fo
 estimate_parasitics -placement
 detailed_placement
 
+# scan chains along the tree
+# Chains stitched by location join flops of different leaves, and every such hop
+# needs hold buffers, which toggle with the data in functional mode too. Along
+# the tree most hops stay on one leaf net.
+source flow/common/scan.tcl
+scan_restitch_by_clock 4 scan_in scan_out clk {*stage1*}
+estimate_parasitics -placement
+
 # port budgets on the built tree
 # The SDC measures the mean register clock arrival once clock_tree_built is set,
 # so the spine budgets now count from the tree rather than from the clock port.
