@@ -326,6 +326,82 @@ No script checks the order of the registers along a column, or their rows inside
 register far from its place in the column but inside the box passes the check. The requirement counts registers
 outside their column, which the check does.
 
+Review of the power changes of release 1.2
+==========================================
+
+Three changes of release 1.2 were reviewed from the requirements and the changes alone, on the RTL, the placed
+tile and the globally routed tile: the chains stitched again along the tile's clock tree, the broadcast passed
+only as far north as the beat's last tile, and the parent gates over the table's and the commit gates
+(Salakot-MLSD Specification, Tile operation, Top, and Clocks, resets and modes). Every tile capture was worked through for the beats of blocks 0 to 17, including the beat that
+completes block 15 in row 7 and overlaps block 16 in row 0, the first beat after a restart, a beat cut by a core
+reset, and idle cycles with random data at ``smp_data``. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The tile's power is measured on tile 0, which sits in row 0, and every beat passes row 0. Its
+       ``bc_data`` still toggles on every valid beat (17.7 bit toggles per cycle in the workload against 2.3 at
+       tile 15), so the measured figure of the macro, which counts tile 0 sixteen times, shows only the held
+       idle stream and none of the saving in rows 1 to 7.
+     - Minor
+     - None to the design. The power record gives the measured figure and the per-row toggles beside it, and
+       the README says how the figure is formed.
+     - ``power-1``.
+   * - P2
+     - With each spine stage loaded only on a beat, the spine's data and tags keep their power-up values
+       until the first valid beat reaches each row, so a tile that read ``bc_data`` without ``bc_valid``
+       would carry unknowns into its decode.
+     - Minor
+     - None needed. A tile reads the tags only with its registered ``bc_valid``, and the data only into a beat
+       register whose clock gate a tag match opens.
+     - ``make xprop`` (922 checks, no unknown control output).
+   * - P3
+     - Stage r now loads from a compare of the stage below's ``bc_last_row`` with r, which fans out to about 110
+       multiplexer selects, on a path that crosses the channel between two rows.
+     - Minor
+     - None needed if the top meets setup at SS at global route, which is judged there. The extra
+       multiplexer only lengthens the hold side of the tiles' inputs.
+     - The top's global route and sign-off.
+   * - P4
+     - The chains along the tree are cut at equal lengths wherever the walk stands, so chains 1 to 3 start and
+       end away from the chain pins, and their ``scan_in`` and ``scan_out`` nets cross the tile (up to about
+       115 um). Those ports keep the spine budget in ``func`` (361 ps inside the tile at SS).
+     - Minor
+     - None needed. A net of that length with its port buffer takes well under the budget. The walk
+       starts at the pin of ``scan_in[0]``, so chain 0 starts near it.
+     - The tile's sign-off (``func`` setup at SS on the scan ports).
+   * - P5
+     - A cut can fall on a synchronizer's first stage, which must not end a chain.
+     - Minor
+     - The restitch moves such a flip-flop one place up, as the stitch by location does.
+     - ``scripts/check_floorplan_scan.tcl`` in the scan shift check, on the routed tile.
+   * - P6
+     - A gate below a parent gate adds the parent's delay and its branch to its registers' clock, so the
+       flow's step that delays early gated branches found the latest register at 415.5 ps at SS instead of
+       367.3 ps, and a parent gate, whose registers lie below its children, would have been given stages
+       for the same registers as each child.
+     - Minor
+     - Parent gates get no delay stages, only the gates that clock registers do. The tree's spread at SS
+       stays 40.5 ps (35.6 ps before) and setup and hold at the tree are unchanged, at the cost of 48 ps more
+       insertion, which the tile's views carry to the top.
+     - ``tile-gates-1``, the top's clock balance at each corner.
+   * - P7
+     - A child gate's enable is now sampled against the parent's gated clock. In a cycle with the parent
+       closed the child's latch is open and its enable free, and the child must still be closed when the
+       parent opens.
+     - Minor
+     - None needed. The parent's enable (a table write, a commit into the slot) holds in every cycle in which
+       a child's enable holds, since each child's enable is the parent's condition and its own address. The
+       child latches its enable while the parent's clock is low, as a gate on the free clock does.
+     - The benches of both levels and the tile's gate-level runs in sign-off.
+
 Verification findings
 =====================
 

@@ -381,7 +381,7 @@ comes straight from a flip-flop. Its clock, budgets and reset come from the spin
    * - ``bc_valid``
      - in
      - 1
-     - A beat is on ``bc_data``
+     - A beat for a tile in this row or further north is on ``bc_data``
    * - ``bc_data[95:0]``
      - in
      - 96
@@ -441,7 +441,8 @@ comes straight from a flip-flop. Its clock, budgets and reset come from the spin
 
 The tags, the capture rule and the table addresses are those of the Salakot-MLSD Specification, sections Samples
 and blocks and Branch-metric table. The tags are ignored when ``bc_valid`` is low, and ``tbl_data`` when
-``tbl_we`` is low. A write to address 64 sets the scales for every decode that starts after it.
+``tbl_we`` is low. The spine passes a beat only as far north as the row of the last tile that takes it, so the
+tiles further north see ``bc_valid`` low and their other ``bc_*`` inputs unchanged. A write to address 64 sets the scales for every decode that starts after it.
 
 A block's four output beats leave on four consecutive cycles, exactly LT cycles after the cycle in which its
 position-4 beat is at ``bc_*``. Beat q (q = 0 to 3) carries the block's symbols 12q+6 to 12q+17, the earliest in

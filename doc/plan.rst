@@ -290,6 +290,14 @@ block of that slot writes its first delivered symbol (symbol 6, committed at ste
 128 + 2(6 + D) cycles, that is 164 at D = 12 and 156 at D = 8. The tile drives ``out_data`` to zero whenever
 ``out_valid`` is low.
 
+Most of the tile's registers sit behind clock gates that open only when they load: the input buffer's 10 (one
+per slot and position), the BMU's two, the survivor select's one, the register exchange's two (one per slot),
+the output buffer's 92 commit gates, two flush gates and the output register's gate, and the table's 65. The
+table's gates and each slot's 46 commit gates hang below a parent gate of their own, which opens only in the
+cycles of a table write or of a commit into that slot. Without the parents, 154 gates that open on at most
+0.4% of the cycles loaded the free-running tree in every cycle, which with its 479 ungated flip-flops took
+1.45 mW of the tile's 9.89 mW in the workload (run ``power-1``).
+
 
 Top
 ===
@@ -301,6 +309,17 @@ north, for the broadcast (``bc_*``), the table bus (``tbl_*``) and the tile rese
 also one stage per row, and each stage is the OR of the two tiles' ``out_*`` of its row and the stage below. The
 north output register drives ``soft_valid`` and ``soft_data``. Tile c sits in row c div 2, west for even c and
 east for odd c, and its ``tile_id`` is tied to c.
+
+The broadcast toggles only where a beat is taken. The framer tags each beat with ``bc_last_row``, the row of the
+northernmost tile that takes it: the larger of the rows of its new-data block and, for an overlap beat, of the
+block that it overlaps. Spine stage r loads the beat and its tags only when ``bc_valid`` is high below it and
+``bc_last_row`` is at least r, and otherwise keeps its last beat with ``bc_valid`` low. Only the input register
+follows ``smp_data`` in every cycle, so that ``smp_valid`` drives no load enable straight from its pin. A beat for tile 5 (row 2) thus passes stages 0 to 2, and
+stages 3 to 7 and the tiles beside them keep their inputs. The beat that completes block 15 (tile 15, row 7)
+and overlaps block 16 (tile 0, row 0) passes all eight stages. Since a tile captures only a valid beat whose
+tags name it, every tile still captures exactly the beats that it did when every stage passed every cycle,
+with the same latency. In the workload this took tile 0's ``bc_data`` from 48.0 to 17.7 bit toggles per cycle
+and tile 15's from 47.6 to 2.3, in RTL simulation (run ``power-1``).
 
 The latency from a block's last beat at ``smp_data`` to its first beat at ``soft_data`` is one constant L for
 every block, because a beat reaches row r after r+1 spine stages and the output of row r needs 8-r chain stages
@@ -395,7 +414,14 @@ are low. In ``shift`` both are high and both clocks run at 10 ns. The clock gate
 wrapper, and ``scan_en`` holds them open.
 
 Every flip-flop is on a scan chain, and no chain mixes clocks. The tile has four chains of about 1,200 flip-flops,
-which the flow stitches. The top has 17 chains. Chain c (c = 0 to 15) enters at ``scan_in[c]``, passes one
+which the flow stitches twice. After global placement they are stitched by location, so that repair sees short
+chain nets. Once the clock tree is built they are stitched again along the tree: the walk starts at the clock
+pin, takes at each net of the tree the nearest of its flip-flops and of the subtrees below it, and is cut into
+four chains of equal length (1,240 or 1,241). A hop between two flip-flops of one leaf net sees almost no skew, so
+hold repair pads only the hops between leaves. In the tile this cut the hold buffers on scan hops at the tree
+from 1,623 to 197 and all hold buffers after global route from 2,254 to 773 (run ``tile-stitch-1``). The pads of a
+scan hop toggle with the data in functional mode as well, since ``QN`` drives ``SI`` whatever ``scan_en``
+holds. The top has 17 chains. Chain c (c = 0 to 15) enters at ``scan_in[c]``, passes one
 ``clk`` flip-flop of the south band next to that pin, runs through the four chains of tile c in order and then
 through an equal share of the top's other ``clk`` flip-flops, starting with tile c's half of its row's spine
 stage, and leaves at ``scan_out[c]``. The flip-flop at the head is the port register of ``scan_in[c]``, clocked

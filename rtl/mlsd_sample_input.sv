@@ -2,7 +2,8 @@
 // The stream is registered at the south pins, and every beat accepted in RUN is tagged with its block and
 // position before it enters the spine. Beat 0 after a restart is only the overlap beat of block 0, and
 // every later beat is new data at positions 1 to 4, where position 4 is also the overlap beat of the next
-// block. Outside RUN the numbering is held at beat 0, so an unfinished block is never completed.
+// block. Outside RUN the numbering is held at beat 0, so an unfinished block is never completed. Each beat
+// also carries the northernmost row whose tiles take it, so that the spine passes it no further.
 module mlsd_sample_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +16,7 @@ module mlsd_sample_input (
   output logic [2:0]  bc_new_pos,
   output logic        bc_ovl,
   output logic [4:0]  bc_ovl_block,
+  output logic [2:0]  bc_last_row,
   output logic        block_done
 );
 
@@ -57,6 +59,14 @@ module mlsd_sample_input (
   assign bc_new_pos = first_beat ? 3'd0 : {1'b0, position} + 3'd1;
   assign bc_ovl = first_beat || position == 2'd3;
   assign bc_ovl_block = block + {4'd0, !first_beat};
+
+  // tile c sits in row c / 2
+  logic [2:0] new_row;
+  logic [2:0] ovl_row;
+
+  assign new_row = bc_new_block[3:1];
+  assign ovl_row = bc_ovl_block[3:1];
+  assign bc_last_row = bc_ovl && ovl_row > new_row ? ovl_row : new_row;
 
   assign block_done = beat && !first_beat && position == 2'd3;
 

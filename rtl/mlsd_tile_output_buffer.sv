@@ -73,12 +73,23 @@ module mlsd_tile_output_buffer
   logic [DELIVERED_SYMBOLS*SOFT_BITS-1:0] delivered [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
+    // Commit clock of the slot, open only in the cycles that write one of its entries. The entry gates below
+    // it then load no clock on the free-running tree while the slot commits nothing.
+    logic clk_commit;
+
+    mlsd_clock_gate u_commit_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_slot == s[0]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_commit)
+    );
+
     for (genvar i = 0; i < COMMIT_SYMBOLS; i++) begin : g_commit
       logic                 clk_entry;
       logic [SOFT_BITS-1:0] entry;
 
       mlsd_clock_gate u_entry_gate (
-        .clk         (clk),
+        .clk         (clk_commit),
         .enable      (write_hot[s][i]),
         .test_enable (scan_en),
         .gated_clk   (clk_entry)

@@ -30,12 +30,23 @@ module mlsd_tile_table (
     data_q <= tbl_data;
   end
 
+  // Table clock, open only in the cycles of a write. The 65 gates below it then load no
+  // clock on the free-running tree outside a table generation.
+  logic clk_table;
+
+  mlsd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (we_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table)
+  );
+
   // entries 0..63, one gate each
   for (genvar address = 0; address < 64; address++) begin : g_entry
     logic clk_entry;
 
     mlsd_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (clk_table),
       .enable      (we_q && addr_q == 7'(address)),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
@@ -54,7 +65,7 @@ module mlsd_tile_table (
   logic clk_scale;
 
   mlsd_clock_gate u_scale_gate (
-    .clk         (clk),
+    .clk         (clk_table),
     .enable      (we_q && addr_q == 7'd64),
     .test_enable (scan_en),
     .gated_clk   (clk_scale)

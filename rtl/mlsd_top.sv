@@ -89,6 +89,7 @@ module mlsd_top (
   logic [2:0]   spine_bc_new_pos [ROWS + 1];
   logic         spine_bc_ovl [ROWS + 1];
   logic [4:0]   spine_bc_ovl_block [ROWS + 1];
+  logic [2:0]   spine_bc_last_row [ROWS + 1];
   logic         spine_tbl_we [ROWS + 1];
   logic [6:0]   spine_tbl_addr [ROWS + 1];
   logic [8:0]   spine_tbl_data [ROWS + 1];
@@ -123,6 +124,7 @@ module mlsd_top (
     .bc_new_pos   (spine_bc_new_pos[0]),
     .bc_ovl       (spine_bc_ovl[0]),
     .bc_ovl_block (spine_bc_ovl_block[0]),
+    .bc_last_row  (spine_bc_last_row[0]),
     .block_done   (block_done)
   );
 
@@ -230,7 +232,9 @@ module mlsd_top (
   assign chain_data[0] = 144'd0;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    mlsd_spine_row u_spine (
+    mlsd_spine_row #(
+      .ROW (r)
+    ) u_spine (
       .clk                (clk),
       .rst_below_n        (spine_rst_n[r]),
       .bc_valid_below     (spine_bc_valid[r]),
@@ -239,6 +243,7 @@ module mlsd_top (
       .bc_new_pos_below   (spine_bc_new_pos[r]),
       .bc_ovl_below       (spine_bc_ovl[r]),
       .bc_ovl_block_below (spine_bc_ovl_block[r]),
+      .bc_last_row_below  (spine_bc_last_row[r]),
       .tbl_we_below       (spine_tbl_we[r]),
       .tbl_addr_below     (spine_tbl_addr[r]),
       .tbl_data_below     (spine_tbl_data[r]),
@@ -249,6 +254,7 @@ module mlsd_top (
       .bc_new_pos         (spine_bc_new_pos[r + 1]),
       .bc_ovl             (spine_bc_ovl[r + 1]),
       .bc_ovl_block       (spine_bc_ovl_block[r + 1]),
+      .bc_last_row        (spine_bc_last_row[r + 1]),
       .tbl_we             (spine_tbl_we[r + 1]),
       .tbl_addr           (spine_tbl_addr[r + 1]),
       .tbl_data           (spine_tbl_data[r + 1]),

@@ -89,7 +89,10 @@ set stage_delay 25.0
 set added 0
 foreach gate $gates {
   # latest register below the gate
+  # A gate that clocks other gates gets no stages, since each gate below it gets
+  # its own for the same registers.
   set gate_latest 0.0
+  set parent 0
   set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -98,6 +101,8 @@ foreach gate $gates {
       set load [$iterm getInst]
       if {[string match BUF* [[$load getMaster] getName]]} {
         lappend nets [[$load findITerm Y] getNet]
+      } elseif {[string match ICG* [[$load getMaster] getName]]} {
+        set parent 1
       } else {
         set pin [get_full_name [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]]
         if {[dict exists $arrivals $pin]} {
@@ -106,6 +111,7 @@ foreach gate $gates {
       }
     }
   }
+  if {$parent} continue
   set stages [expr {int(($target - $gate_latest) / $stage_delay + 0.5)}]
   set box [$gate getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
