@@ -50,7 +50,9 @@ output_ns = [0.0, 4.0]
 
 # scan flops replace plain ones in the floorplan stage and the chains are stitched by location after placement
 # Each chain's head flop in the south band drives its tile's scan_in[0], where the RTL wires the top's scan_in
-# port. The tile reads that pin only at a scan flop's SI, so the functional comparison holds it low.
+# port. The tile reads that pin only at a scan flop's SI, so the functional comparison holds it low. Without the
+# hold the RTL comparison also names ahb_hrdata, whose cone in the netlist reads no tile pin and no chain head,
+# and which the comparison with the synthesized netlist proves equal (runs/hrdata-trace-1.rst).
 [[inserted]]
 hold = { scan_en = 0, "mlsd_tile/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
