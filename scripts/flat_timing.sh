@@ -39,7 +39,10 @@ for file in "$top_netlist" "$top_spef" "$tile_netlist" "$tile_spef" \
 done
 
 mkdir -p "$out" || fail "cannot create $out"
-rm -f "$out"/*.result "$out"/*.log "$out"/*.paths "$out"/*.status "$out"/*.pid "$out/summary.txt"
+
+# FLAT_TIMING_REUSE=1 judges the results already in the folder again, without new sessions.
+reuse=${FLAT_TIMING_REUSE:-0}
+[[ $reuse == 0 ]] && rm -f "$out"/*.result "$out"/*.log "$out"/*.paths "$out"/*.status "$out"/*.pid "$out/summary.txt"
 
 # One session per view, mode and corner. Flat sessions go first because they
 # take longest.
@@ -88,17 +91,21 @@ for view in flat tile top; do
   done
 done
 
-echo "flat_timing: ${#sessions[@]} sta sessions, $jobs at a time, reports in $out"
-running=0
-for session in "${sessions[@]}"; do
-  if (( running >= jobs )); then
-    wait -n
-    running=$((running - 1))
-  fi
-  run_session $session &
-  running=$((running + 1))
-done
-wait
+if [[ $reuse == 0 ]]; then
+  echo "flat_timing: ${#sessions[@]} sta sessions, $jobs at a time, reports in $out"
+  running=0
+  for session in "${sessions[@]}"; do
+    if (( running >= jobs )); then
+      wait -n
+      running=$((running - 1))
+    fi
+    run_session $session &
+    running=$((running + 1))
+  done
+  wait
+else
+  echo "flat_timing: judging the ${#sessions[@]} session results already in $out"
+fi
 
 # session results
 failures=()
@@ -146,6 +153,7 @@ parsed=$(awk '
   done { reject("line after done"); next }
   /^instances [0-9]+$/ { next }
   /^tiles 16$/ { next }
+  /^clock_gates (LVT|RVT|SLVT) [0-9]+$/ { next }
   /^unannotated [0-9]+ partial [0-9]+ nets [0-9]+ limit [0-9.eE+-]+$/ { next }
   /^clock [A-Za-z_][A-Za-z0-9_]* period [0-9]+\.[0-9]+$/ { next }
   /^runtime [0-9]+ memory [0-9]+$/ { print "RUN", view, mode, corner, $2, $4; next }
@@ -159,7 +167,8 @@ parsed=$(awk '
     print "INSIDE", view, mode, corner, $2, $3
     next
   }
-  /^chain (setup|hold) (untimed|-?[0-9]+\.[0-9]+ [0-9]+ [^ ]+ [^ ]+)$/ {
+  /^chain (setup|hold) untimed$/ { reject("chain inputs untimed in " $2); next }
+  /^chain (setup|hold) -?[0-9]+\.[0-9]+ [0-9]+ [^ ]+ [^ ]+$/ {
     seen["chain " $2] = 1
     print "CHAIN", view, mode, corner, $2, $3
     next
@@ -235,10 +244,7 @@ summary=$(awk -v views_stage="${views_stage%,}" \
     for (m = 1; m <= 2; m++) for (c = 1; c <= 3; c++) for (k = 1; k <= 2; k++) {
       mode = modes[m]; corner = corners[c]; check = checks[k]
       flat = chain["flat", mode, corner, check]; top = chain["top", mode, corner, check]
-      if (flat == "untimed" || top == "untimed")
-        printf "%-5s  %-6s  %-5s  %10s  %10s  %10s\n", mode, corner, check, flat, top, "n/a"
-      else
-        printf "%-5s  %-6s  %-5s  %10.2f  %10.2f  %10.2f\n", mode, corner, check, flat, top, flat - top
+      printf "%-5s  %-6s  %-5s  %10.2f  %10.2f  %10.2f\n", mode, corner, check, flat, top, flat - top
     }
     print ""
     print "Worst flat paths (tile: inside one tile, top: inside the top, crossing: across a tile boundary)"

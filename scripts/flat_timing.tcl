@@ -57,17 +57,48 @@ if {$corner ni {SS TT FF}} {
 }
 set results [list "session $view $mode $corner"]
 
+# Copy of a sequential Liberty whose clock gates pass a rising edge in shift.
+# The kit's ICG cells carry the rising CLK->GCLK arc only in a timing group
+# without a condition, beside a falling group conditioned on "(ENA) + (!ENA * SE)".
+# OpenSTA takes the unconditioned group as the default arc and disables it once a
+# conditioned one holds under case analysis, so with scan_en at 1 no rising edge
+# reaches a gated register and those registers go untimed (runs/flat-shift-1.rst).
+# The copy drops that condition, so both groups time every edge.
+proc icg_liberty_copy {lib copy} {
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  set gates [regexp -all {clock_gating_integrated_cell} $text]
+  set pattern {sdf_cond : "\(ENA\) \| \(~ENA & SE\)";(\s*timing_sense : positive_unate;\s*timing_type : combinational_fall;)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  set arcs [regsub -all $pattern $text {\1} text]
+  if {$gates == 0 || $arcs != $gates} {
+    fail "[file tail $lib]: $arcs conditioned falling clock-gate arcs for $gates clock gates"
+  }
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  return $gates
+}
+
 # Liberty of the corner, every Vt flavour
 set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+set lib_copies [file dirname $result_file]/liberty_${view}_${mode}_$corner
+file mkdir $lib_copies
 foreach vt {LVT RVT SLVT} {
   foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
     set lib $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib$suffix
     if {![file isfile $lib]} {
       fail "no Liberty $lib"
     }
+    if {$group eq "SEQ"} {
+      set copy $lib_copies/[file tail $lib]
+      lappend results "clock_gates $vt [icg_liberty_copy $lib $copy]"
+      set lib $copy
+    }
     read_liberty $lib
   }
 }
+file delete -force $lib_copies
 if {$view eq "top"} {
   read_liberty [input_file TILE_LIB]
 }
