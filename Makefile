@@ -54,10 +54,11 @@ ci-flow:
 # sign-off of both levels from the routed databases, then the own checks
 # Every part runs even when one fails, and the target fails if any did. The tile is built
 # first, since every part reads it; its sign-off then runs beside the top's build, and the
-# top's sign-off beside the scan, X and layout checks. Flat timing (two sessions of up to
-# 14 GB each) runs last and alone. Parts that run side by side only read what the
+# top's sign-off beside the scan, X and layout checks. The macro's power, which reads both
+# sign-off reports, follows, and flat timing (two sessions of up to 14 GB each) runs last
+# and alone. Parts that run side by side only read what the
 # stages before them built, and each stage is skipped when its inputs are unchanged.
-SIGNOFF_PARTS := signoff-tile signoff-top scan-shift xprop flat-timing final-checks
+SIGNOFF_PARTS := signoff-tile signoff-top scan-shift xprop macro-power flat-timing final-checks
 SIGNOFF_LOGS := build/signoff/parts
 .PHONY: $(SIGNOFF_PARTS)
 
@@ -77,7 +78,7 @@ signoff:
 	cat $(SIGNOFF_LOGS)/signoff-tile.log; \
 	$(call SIGNOFF_STAMP,signoff-tile ends); \
 	if [ -n "$$(echo $$failed | grep -w top-gds)" ]; then \
-	  failed="$$failed signoff-top scan-shift flat-timing final-checks (not run: no top GDS)"; \
+	  failed="$$failed signoff-top scan-shift macro-power flat-timing final-checks (not run: no top GDS)"; \
 	  $(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	else \
 	  $(call SIGNOFF_STAMP,signoff-top starts beside scan-shift xprop final-checks); \
@@ -87,7 +88,9 @@ signoff:
 	  done; \
 	  wait $$top_job || failed="$$failed signoff-top"; \
 	  cat $(SIGNOFF_LOGS)/signoff-top.log; \
-	  $(call SIGNOFF_STAMP,signoff-top ends; flat-timing starts); \
+	  $(call SIGNOFF_STAMP,signoff-top ends; macro-power starts); \
+	  $(MAKE) --no-print-directory macro-power || failed="$$failed macro-power"; \
+	  $(call SIGNOFF_STAMP,macro-power ends; flat-timing starts); \
 	  $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
 	fi; \
 	$(call SIGNOFF_STAMP,all parts end); \
@@ -99,6 +102,14 @@ signoff-tile: tile-gds
 
 signoff-top: top-gds tile-views
 	signoff run signoff/mlsd_top.toml -j $(SIGNOFF_CORES) --out build/signoff/mlsd_top
+
+# power of the whole macro: at TT from both sign-offs, at SS from a power check of each level at SS
+# The top's check counts each tile with the tile's own sign-off figure, which is at TT.
+macro-power: top-gds tile-gds tile-views
+	python3 scripts/macro_power.py --tile build/signoff/mlsd_tile --top build/signoff/mlsd_top --corner TT
+	signoff run signoff/mlsd_tile.toml --only power -D power_corner=SS -j $(SIGNOFF_CORES) --out build/signoff/power_ss_tile
+	signoff run signoff/mlsd_top.toml --only power -D power_corner=SS -j $(SIGNOFF_CORES) --out build/signoff/power_ss_top
+	python3 scripts/macro_power.py --tile build/signoff/power_ss_tile --top build/signoff/power_ss_top --corner SS
 
 scan-shift: top-final tile-final
 	TOP_DB=$(TOP_BUILD)/final.odb TILE_DB=$(TILE_BUILD)/final.odb bash scripts/scan_shift_sim.sh

@@ -55,5 +55,21 @@ The global router needed its extra iterations to remove overflow on this run and
 with none. Setup at SS at global route is 2.6 ps lower, within the 20 to 45 ps that extraction returns on this
 kit, and the ECO stage's threshold-voltage swaps follow on the routed database.
 
-Not yet run: detailed routing, the ECO stage and sign-off of the restitched tile, and its power. The power
-table of release 1.1 and the power of this tile are in ``power-1``.
+Routed
+------
+
+The detailed route, ECO and finish stages then ran on this database as the flow runs them (eight threads, beside
+another route). The router reached 0 markers in eight passes (13,249, 3,020, 2,571, 157, 5, 1, 1, 0)::
+
+    route: ss setup WNS -20.7 ps TNS -64.2 ps, hold WNS 36.5 ps TNS 0.0 ps
+    route: ff setup WNS 204.4 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
+    eco: round 0, WNS -20.7 ps, 161 cells to SLVT
+    eco: round 1, WNS -6.4 ps, 43 cells to SLVT
+    final: ss setup WNS 10.4 ps TNS 0.0 ps, hold WNS 32.0 ps TNS 0.0 ps
+    final: ff setup WNS 200.2 ps TNS 0.0 ps, hold WNS 12.2 ps TNS 0.0 ps
+    final: ss clock at 4961 registers: insertion 276.2 to 335.3 ps (mean 311.2, spread 59.1)
+
+These are the flow's own figures, against +7.7 ps and +10.9 ps in release 1.1 (``tile-route-3``). The ECO stage
+swapped 204 cells to SLVT where release 1.1's swapped 101. The sign-off command has not been run on this tile.
+Its power with the spine change of the same release is in ``power-1``: 9.276 mW at TT against 9.894 mW, of which
+the scan-hop hold buffers give back 0.071 mW.

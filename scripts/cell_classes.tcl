@@ -38,6 +38,9 @@ proc class_output_net {inst} {
 # Unit of a register or clock gate from its name (u_bmu.metric[3]$_DFF_P_ is in
 # u_bmu); registers at the level's own top are "top".
 proc class_unit_of_name {name} {
+  if {[regexp {^g_row\\?\[[0-9]+\\?\]\.(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+    return $unit
+  }
   if {[regexp {^\\?([A-Za-z0-9_]+)\.} $name -> unit]} {
     if {[string match u_* $unit]} {
       return $unit
@@ -48,11 +51,12 @@ proc class_unit_of_name {name} {
 
 # Fills the arrays class() and unit() keyed by instance name, and hold() with
 # the hold buffers' subclass. Classes:
-#   flop, clock_gate, clock_tree, hold, port_buffer, repair_buffer, logic,
-#   inverter, tie, physical (taps, fill, decap).
+#   hardened_block, flop, clock_gate, clock_tree, hold, port_buffer,
+#   repair_buffer, logic, inverter, tie, physical (taps, fill, decap).
 # A hold buffer protects a scan hop (it ends at a scan input and starts at a
-# flop), a chain input (scan input fed from a port), an input port (any other
-# load fed from a port) or a functional path.
+# flop), a chain input (scan input fed from a port), a hardened block's input
+# (at the top), an input port (any other load fed from a port) or a functional
+# path.
 proc classify_cells {clock_port} {
   global class unit hold
   array unset class
@@ -85,7 +89,9 @@ proc classify_cells {clock_port} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[info exists class($name)]} continue
-    if {[string match SDFH* $master] || [string match DFF* $master]} {
+    if {[[$inst getMaster] isBlock]} {
+      set class($name) hardened_block
+    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
       set class($name) flop
     } elseif {[string match ICG* $master]} {
       set class($name) clock_gate
@@ -138,6 +144,7 @@ proc classify_cells {clock_port} {
       break
     }
     set scan 0
+    set tile 0
     set other 0
     set nets [list [class_output_net $inst]]
     while {[llength $nets]} {
@@ -149,6 +156,8 @@ proc classify_cells {clock_port} {
         set load [$iterm getInst]
         if {$class([$load getName]) eq "hold"} {
           lappend nets [class_output_net $load]
+        } elseif {$class([$load getName]) eq "hardened_block"} {
+          incr tile
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
           incr scan
         } else {
@@ -156,8 +165,10 @@ proc classify_cells {clock_port} {
         }
       }
     }
-    if {$scan && !$other} {
+    if {$scan && !$other && !$tile} {
       set hold($name) [expr {$source eq "port" ? "chain_input" : "scan_hop"}]
+    } elseif {$tile && !$scan && !$other} {
+      set hold($name) tile_input
     } elseif {$source eq "port"} {
       set hold($name) input_port
     } else {
@@ -171,6 +182,10 @@ proc classify_cells {clock_port} {
   set frontier {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {$class($name) eq "hardened_block"} {
+      set unit($name) tiles
+      continue
+    }
     if {$class($name) in {flop clock_gate}} {
       set unit($name) [class_unit_of_name $name]
       foreach iterm [$inst getITerms] {

@@ -30,13 +30,24 @@ on it alone. The macro has 538,802 placed cells against 665,254 in release 1.0 (
 **Release 1.0** is commit bf98a08 (`runs/release-1.rst`), with the same single open item, and still builds from
 its own commit.
 
-**The head of main** is release 1.1 with later documents and run records; it changes no file that the flow or the
-sign-off configuration reads, unless this file says otherwise.
+**The head of main** is the candidate for release 1.2, which takes power back at the same function, clock,
+constraints, outlines and targets. It changes the design in four places: the tile's scan chains are stitched
+again along its clock tree, so that few scan hops need hold buffers (`runs/tile-stitch-1.rst`); the spine passes a
+beat only as far north as the row of its last tile; parent clock gates over the tile's table gates and over each
+slot's commit gates keep 154 rarely opened gates off the free-running clock tree; and the project's own checks
+gain a script that adds up the macro's power at SS (`scripts/macro_power.py`) and flat timing of the chain inputs in
+`shift` (`runs/flat-shift-1.rst`). Where the power goes in release 1.1 and what each change is worth is in
+`runs/power-1.rst`. **The head is not yet built by one clean `make signoff`**: its figures come from the runs named
+with them, and the release figures below are still release 1.1's. The locked limits hold release 1.1's outlines
+as the die-area goals of both levels.
 
 ## RTL freeze and outlines
 
-The RTL is frozen at commit 493cc55; the logic itself has not changed since 01bf86c. The testbench has changed
-since (assertions armed after the first core reset, two new cases), not the design. The outlines are fixed
+Releases 1.0 and 1.1 hold the RTL frozen at commit 493cc55; the logic itself did not change from 01bf86c to
+then. The testbench has changed since (assertions armed after the first core reset, two new cases), not the
+design. The release 1.2 candidate changes the RTL for power in two places (commit 929d408), the spine's
+forwarding and the tile's parent clock gates, each reviewed from the requirements and the change (design review
+P1 to P7), with both levels' benches, mutants and coverage passing as before. The outlines are fixed
 figures in the floorplan scripts, derived in the specification (Floorplan). In release 1.1 they are the
 tile 115.182 x 72.630 um (8,366 um2) and the top 247.644 x 661.23 um (163,750 um2). Release 1.0 has the tile
 126.198 x 79.650 um (10,052 um2) and the top 269.68 x 728.73 um (196,524 um2).
@@ -98,8 +109,15 @@ Open, each in `signoff/pending` with its figure and cause:
 Not in the flow: the move of the chain inputs' hold padding from the tile to the top (`runs/tile-chain-1.rst`,
 design review C2 to C4). The chain inputs hold +114 ps at FF, flat and alone, with the tile's four hold buffers on
 each. The top's functional comparison holds each tile's `scan_in[0]` low, because the chain's head flop now
-drives it; that comparison also named the `ahb_hrdata` register before the hold, and why it ties that register
-to those pins has not been traced (`runs/signoff-top-4.rst`).
+drives it. Without the hold the comparison with the RTL also names the `ahb_hrdata` register, whose cone in the
+netlist reads no tile pin and no chain head and which the comparison with the synthesized netlist proves equal,
+so the finding lies in how the comparison treats the tiles and not in the netlist (`runs/hrdata-trace-1.rst`).
+
+Open for release 1.2, besides the two rows above: one `make signoff` of the candidate from a clean checkout, with
+its figures recorded (`signoff run --record`, since the power and cell figures move by more than 2%), then `make
+handoff` and the release record. The tile with all three changes is routed in its own trial (`tile-gates-1`), and
+the top with the new spine in another (`top-spine-1`); neither has been through `signoff run` yet. Not tried: a
+clock-aware stitch of the top's own chains, and the top's trunk on M5 to M7.
 
 ## Releases
 
@@ -117,8 +135,9 @@ check in 2 h 35 min to 2 h 40 min on 15 cores (`runs/clean-signoff-3.rst`; 2 h 4
 - The Liberty models describe the `func` mode only. The top's model has its clock insertion taken from the clock
   latency report, because the model writer leaves the tiles' trees out of it (`doc/integration.rst`).
 - Power comes from a zero-delay simulation of the workload, and the top's figure at SS was added up by hand.
-- Flat timing in `shift` mode times no path through the tiles' `scan_in[0]`, since OpenSTA passes no clock edge
-  through a clock gate whose SE is held at 1; the top alone times those pins against the tile model.
+- Flat timing in `shift` mode times no path through the tiles' `scan_in[0]`, since OpenSTA disables the kit
+  clock gate's rising arc once SE is held at 1; the top alone times those pins against the tile model. The
+  head's flat timing times them (`runs/flat-shift-1.rst`).
 
 **Release 1.0** is commit bf98a08. From a clean checkout, `make signoff` rebuilds both levels and runs every check
 in 4 h 15 min to 4 h 50 min on 15 cores (4 h 14 min in `clean-signoff-1`, 4 h 52 min in a later run from a clean
@@ -145,14 +164,19 @@ of 96ce457 on 15 cores, with an empty home, `CI=true` and a flow run beside it.
   routed netlists (`scripts/scan_shift_sim.sh`), the four-state simulation, flat timing of the routed top with
   its sixteen routed tiles in OpenSTA against each level alone (`scripts/flat_timing.sh`), the n-well tap check
   of each final GDS (`scripts/check_wells.py`, which stands in for the command's `wells` item at the top), and
-  the slice-column, SLVT and utilization checks of each routed level. The tile's sign-off runs beside the top's
-  build, the top's beside the scan, X and layout checks, and flat timing alone, since its two sessions take up to
-  14 GB each. No SDC of the project limits clock-path slew, so no own clock-slew check runs; the kit's 60 ps
+  the slice-column, SLVT and utilization checks of each routed level, and the macro's power at TT and SS added
+  up from both levels' power checks (`make macro-power`, `scripts/macro_power.py`). The tile's sign-off runs
+  beside the top's build, the top's beside the scan, X and layout checks, the macro's power after both, and flat
+  timing alone, since its two sessions take up to 14 GB each. No SDC of the project limits clock-path slew, so no own clock-slew check runs; the kit's 60 ps
   limit at TT is judged by `signoff`.
 - `make handoff` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both
   levels into `build/handoff` and reads each back (`doc/integration.rst`).
 - `make model`, `make vectors` (rewrites `tests/cases/` from `model/gen_cases.py`), `make tile-place`,
   `make top-place`, `make tile-checks`, `make top-checks`.
+- Power analysis, run by hand on a routed level: `scripts/power_table.tcl` splits a power check's figure by class
+  and unit, with the clock gates' enable rates, `scripts/hold_buffers.tcl` counts hold buffers by what they
+  protect, and `scripts/glitch_power.sh` compares the tile's power from a simulation with its SDF delays against
+  one without (`runs/power-1.rst`).
 
 ## Tools
 
