@@ -64,6 +64,28 @@ survivor select 105 (the loop's stage A), input buffer 63, register exchange 56,
 17 and symbol read 8. Their clock pins take 0.458 mW. The survivor select's 105 (0.118 mW) are the largest group
 that one enable could gate.
 
+Release 1.1, the top's own cells
+--------------------------------
+
+The top's power check on the routed top of the same build (11.048 mW at TT, the sixteen tiles counted apart)::
+
+                                        cells  internal switching   leakage     total  (mW)
+    clock tree                            324    1.6344    1.2969    0.0010    2.9322
+    flip-flops                           2710    4.2390    0.6173    0.0070    4.8633
+      of which the clock pins            2710    2.8899                        2.8899
+    hold buffers, scan hops              1312    0.1210    0.0993    0.0000    0.2204
+    hold buffers, input ports             213    0.0291    0.0351    0.0000    0.0642
+    hold buffers, other                   112    0.0013    0.0021    0.0000    0.0034
+    inverters                            2514    0.0699    2.3630    0.0002    2.4331
+    synthesis logic                      2165    0.0518    0.0867    0.0044    0.1429
+    port and repair buffers               701    0.1453    0.2409    0.0014    0.3877
+    total                               10146    6.2923    4.7413    0.0141   11.0477
+
+By unit, the spine takes 6.88 mW: its 2,192 flip-flops (2.47 mW at their clock pins alone, none of them gated),
+and the inverters that repeat the broadcast and the output chain up 0.6 mm of spine, whose switching (2.36 mW)
+is most of the top's. The sample input takes 0.43 mW, the output register 0.26 mW, the table generator 0.16 mW,
+and the configuration and AHB-Lite slave on ``hclk`` under 0.1 mW together.
+
 What each step is worth
 -----------------------
 
@@ -81,6 +103,9 @@ What each step is worth
 - Scan hops. Their 1,673 hold buffers take only 0.078 mW, since a hold buffer is small and its flip-flop's data
   is what toggles, but they are 5% of the tile's cells. Stitching along the tree (``tile-stitch-1``) is worth
   about 0.07 mW and 1,500 cells.
+- At the top, the spine's broadcast repeaters and stages switch with every cycle's idle stream too, so the
+  same change of the spine is worth a large part of its 6.88 mW. Gating the spine stages' clocks (2.47 mW at
+  their clock pins) is a further step, not taken here, since it puts gates into the trunk's balanced rows.
 - Not taken: the repair buffers (1.46 mW, mostly the switching of the nets that they drive), the flip-flops'
   clock pins under open gates, and the BMU and the survivor select, which are the decode itself.
 

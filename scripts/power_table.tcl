@@ -43,6 +43,10 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
   }
 }
+# hardened blocks' views as the check read them
+foreach lib [lsort [glob -nocomplain $run/power/macro*.lib]] {
+  read_liberty $lib
+}
 set spef [dict get $files spef]
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
