@@ -51,6 +51,7 @@ tile-stitch-1      mlsd_tile   routed, ECO        +10.4      0          +12.2 FF
 power-1            mlsd_tile   power at TT        n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 flat-shift-1       both        flat, shift, SS    +5557.7    0          +22.7 SS    n/a        n/a   n/a              n/a                n/a
 hrdata-trace-1     mlsd_top    rtl, equiv only    n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
+glitch-1           mlsd_tile   SDF simulation     n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 =================  ==========  =================  =========  =========  ==========  =========  ====  ===============  =================  ================
 
 Cells counts the cells of the level named (the top's own without the tiles, and in ``area-1`` also the tap and
@@ -69,6 +70,7 @@ Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``t
 ``signoff-tile-3.rst``, ``signoff-top-4.rst``,
 ``power-ss-2.rst``,
 ``clean-signoff-2.rst``, ``clean-signoff-3.rst``, ``handoff-2.rst``, ``release-1-1.rst``,
-``tile-stitch-1.rst``, ``power-1.rst``, ``flat-shift-1.rst``, ``hrdata-trace-1.rst``.
+``tile-stitch-1.rst``, ``power-1.rst``, ``flat-shift-1.rst``, ``hrdata-trace-1.rst``, ``glitch-1.rst``,
+``tile-gates-1.rst``.
 The DRC column counts the router's markers; the decks' own DRC is in the
 sign-off records.

@@ -176,7 +176,8 @@ of 96ce457 on 15 cores, with an empty home, `CI=true` and a flow run beside it.
 - Power analysis, run by hand on a routed level: `scripts/power_table.tcl` splits a power check's figure by class
   and unit, with the clock gates' enable rates, `scripts/hold_buffers.tcl` counts hold buffers by what they
   protect, and `scripts/glitch_power.sh` compares the tile's power from a simulation with its SDF delays against
-  one without (`runs/power-1.rst`).
+  one without (`runs/power-1.rst`). Icarus annotates the routed tile's SDF too slowly for that comparison to
+  finish here, so no glitch figure is given (`runs/glitch-1.rst`).
 
 ## Tools
 
