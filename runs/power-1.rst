@@ -86,6 +86,28 @@ and the inverters that repeat the broadcast and the output chain up 0.6 mm of sp
 is most of the top's. The sample input takes 0.43 mW, the output register 0.26 mW, the table generator 0.16 mW,
 and the configuration and AHB-Lite slave on ``hclk`` under 0.1 mW together.
 
+The macro's power by script
+---------------------------
+
+``scripts/macro_power.py`` adds the macro up from the two levels' power checks, taking the top's own cells as the
+top's figure less the tiles that its check counts, and sixteen tiles at the corner asked for. On the clean build
+of ceb0dcf, with the sign-off runs at TT and ``signoff run ... --only power -D power_corner=SS`` at SS::
+
+    Power at TT (mW)
+    level                            total     clock   share   leakage
+    mlsd_tile, each                  9.894     2.111   21.3%     0.059
+    mlsd_top, own cells             11.048     2.987   27.0%     0.014
+    macro, 16 tiles and top        169.354    36.766   21.7%     0.955
+
+    Power at SS (mW)
+    mlsd_tile, each                  8.594     1.797   20.9%     0.536
+    mlsd_top, own cells              9.059     2.408   26.6%     0.117
+    macro, 16 tiles and top        146.566    31.164   21.3%     8.688
+
+These equal the top's own figure at TT (169.354 mW) and the sum by hand of ``power-ss-2`` (146.6 mW, 31.2 mW of
+clock). Given a folder without a report, the script stops with ``macro_power: FAIL
+(.../report.json is missing)``, and given an SS report where TT was asked for, with ``... is at SS, not TT``.
+
 What each step is worth
 -----------------------
 
