@@ -47,10 +47,13 @@ clean-signoff-2    both        make signoff       +7.7       0          +10.9 FF
 clean-signoff-3    both        make signoff       +7.7       0          +10.9 FF    n/a        0     33,042 / 10,130  5,045.6 / 1,648.6  8,366 / 163,750
 handoff-2          both        views              n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 release-1-1        both        release            +7.7       0          +10.9 FF    n/a        0     n/a              n/a                n/a
+clean-signoff-4    both        make signoff       +7.7       0          +10.9 FF    n/a        0     33,042 / 10,130  5,045.6 / 1,648.6  8,366 / 163,750
 tile-stitch-1      mlsd_tile   routed, ECO        +10.4      0          +12.2 FF    0          0     31,573           n/a                8,366
 power-1            mlsd_tile   power at TT        n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 flat-shift-1       both        flat, shift, SS    +5557.7    0          +22.7 SS    n/a        n/a   n/a              n/a                n/a
 hrdata-trace-1     mlsd_top    rtl, equiv only    n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
+top-spine-1        mlsd_top    global route       +104.4     0          +17.0 FF    0          n/a   n/a              n/a                163,750
+tile-gates-1       mlsd_tile   global route       +2.1       0          +15.0 FF    0          n/a   n/a              n/a                8,366
 glitch-1           mlsd_tile   SDF simulation     n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 =================  ==========  =================  =========  =========  ==========  =========  ====  ===============  =================  ================
 
@@ -70,7 +73,7 @@ Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``t
 ``signoff-tile-3.rst``, ``signoff-top-4.rst``,
 ``power-ss-2.rst``,
 ``clean-signoff-2.rst``, ``clean-signoff-3.rst``, ``handoff-2.rst``, ``release-1-1.rst``,
-``tile-stitch-1.rst``, ``power-1.rst``, ``flat-shift-1.rst``, ``hrdata-trace-1.rst``, ``glitch-1.rst``,
-``tile-gates-1.rst``.
+``clean-signoff-4.rst``, ``tile-stitch-1.rst``, ``power-1.rst``, ``flat-shift-1.rst``, ``hrdata-trace-1.rst``,
+``glitch-1.rst``, ``tile-gates-1.rst``, ``top-spine-1.rst``.
 The DRC column counts the router's markers; the decks' own DRC is in the
 sign-off records.
