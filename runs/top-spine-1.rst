@@ -49,3 +49,40 @@ Slew misses                                 0                     0
 
 The worst path at SS is now the ``smp_data`` pins into the input register (+104.4 ps), and the spine's new enables
 are not among the worst.
+
+Routed, and its power
+---------------------
+
+The detailed route reached 0 markers (its first attempt was stopped by the machine's memory beside another
+route, and the second ran to the end), and the ECO stage had nothing to swap::
+
+    final: ss setup WNS 86.2 ps TNS 0.0 ps, hold WNS 43.4 ps TNS 0.0 ps
+    final: ff setup WNS 282.2 ps TNS 0.0 ps, hold WNS 16.7 ps TNS 0.0 ps
+
+These are the flow's own figures. The power check (``signoff run signoff/mlsd_top.toml --only power``, with the
+tile of ``tile-stitch-1`` as its hardened block) gave the top's own cells at TT::
+
+                                        cells  internal switching   leakage     total  (mW)
+    clock tree                            343    1.7327    1.3342    0.0011    3.0680
+    flip-flops                           2731    3.7741    0.5266    0.0071    4.3078
+      of which the clock pins            2731    2.9139                        2.9139
+    hold buffers                         1091    0.0420    0.0464    0.0000    0.0885
+    inverters                            2416    0.0176    0.3817    0.0002    0.3995
+    synthesis logic                      3967    0.1332    0.3091    0.0061    0.4484
+    port and repair buffers              1104    0.1674    0.2762    0.0032    0.4468
+    total                               11747    5.8678    2.8743    0.0176    8.7597
+
+=============================  ============  ============
+Top's own cells at TT          Release 1.1   Spine change
+=============================  ============  ============
+Total                          11.048 mW     8.760 mW
+Spine (unit)                   6.882 mW      4.478 mW
+Inverters, switching           2.363 mW      0.382 mW
+Clock tree and gates           2.933 mW      3.069 mW
+Cells                          10,146        11,747
+=============================  ============  ============
+
+The broadcast's repeaters now switch only with valid beats and only as far as they go. The spine's clock pins
+and tree did not change, and the multiplexers of the stage enables add 1,600 cells. The sign-off command has not
+been run on this top beyond its power check, and the check found no sign-off run of the tile, so it counted the
+tiles at 0 mW and the figure above is the top's own.
