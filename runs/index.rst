@@ -53,7 +53,7 @@ power-1            mlsd_tile   power at TT        n/a        n/a        n/a     
 flat-shift-1       both        flat, shift, SS    +5557.7    0          +22.7 SS    n/a        n/a   n/a              n/a                n/a
 hrdata-trace-1     mlsd_top    rtl, equiv only    n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 top-spine-1        mlsd_top    global route       +104.4     0          +17.0 FF    0          n/a   n/a              n/a                163,750
-tile-gates-1       mlsd_tile   global route       +2.1       0          +15.0 FF    0          n/a   n/a              n/a                8,366
+tile-gates-1       mlsd_tile   routed, ECO        +6.6       0          +8.2 FF     0          0     31,411           4,941.7            8,366
 glitch-1           mlsd_tile   SDF simulation     n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 =================  ==========  =================  =========  =========  ==========  =========  ====  ===============  =================  ================
 

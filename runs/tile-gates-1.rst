@@ -36,3 +36,34 @@ The parent's delay and branch add about 48 ps to the registers below a child gat
 registers follow, so the insertion grows by that much at the same spread. Before repair at global route the worst
 path ran from the control's step pipeline into the output buffer's flush registers, whose gate sits on the
 ungated tree and was clocked 44 ps before the launch; repair brought it to +2.1 ps.
+
+Routed
+------
+
+The detailed route reached 0 markers in seven passes (13,835, 3,197, 2,389, 71, 12, 9, 0). Its first attempt had
+been stopped by the machine's memory beside another route and was run again from global route. The last markers
+were spacing and shorts to the M3 supply rails near the west edge and one on a commit entry's clock net. The ECO
+stage then needed two rounds::
+
+    route: ss setup WNS -2.3 ps TNS -9.8 ps, hold WNS 29.1 ps TNS 0.0 ps
+    route: ff setup WNS 181.0 ps TNS 0.0 ps, hold WNS 11.4 ps TNS 0.0 ps
+    eco: round 0, WNS -2.3 ps, 66 cells to SLVT
+    eco: round 1, WNS -33.9 ps, 734 cells to SLVT
+    final: ss setup WNS 6.6 ps TNS 0.0 ps, hold WNS 15.9 ps TNS 0.0 ps
+    final: ff setup WNS 183.6 ps TNS 0.0 ps, hold WNS 8.2 ps TNS 0.0 ps
+    final: ss clock at 4961 registers: insertion 321.1 to 387.3 ps (mean 359.3, spread 66.2)
+
+These are the flow's own figures. Hold at FF (+8.2 ps) is below release 1.1's +10.9 ps, and flat timing has read
+hold inside a tile 1 to 6 ps worse than the tile alone, so this margin must be watched in the tile's sign-off and
+in flat timing. The ECO stage swapped 800 cells to SLVT (release 1.1: 101); after its first 66 swaps the worst
+setup path read -33.9 ps, a path that the first round had not seen, and the second round closed it. The cause
+of that jump was not traced. The sign-off command has not been run on this tile beyond its power check.
+
+The project's own checks on the final database::
+
+    check_slvt_share: 31411 cells, LVT 28984, RVT 1152, SLVT 1275 (4.06%, limit 28%)
+    check_slice_columns: 3320 registers, 0 outside their column
+    check_utilization: cells 62.05% of the core, 62.43% with taps, 31411 of 31411 cells placed
+    hold_buffers: 712 hold buffers in final.odb
+
+against 33,042 cells, 5,045.6 um2 and 2.14% SLVT in release 1.1 (4,941.7 um2 here).
