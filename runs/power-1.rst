@@ -155,3 +155,8 @@ Cells, taps aside           33,042        31,573
 ==========================  ============  ============
 
 Glitch power is not in these figures, since the check's activity comes from a run without delays.
+
+The third step, the parent clock gates, took tile 0 to 8.923 mW (clock 1.728 mW, ungated tree 1.073 mW), in
+``tile-gates-1``. With the top's own 8.760 mW of ``top-spine-1`` the macro adds up to 151.5 mW at TT, 10.5%
+below release 1.1's 169.4 mW. That top was built on the tile of the second column, and neither level has been
+through the full sign-off, so the figure is a trial's until one clean ``make signoff`` gives it.

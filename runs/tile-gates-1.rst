@@ -67,3 +67,32 @@ The project's own checks on the final database::
     hold_buffers: 712 hold buffers in final.odb
 
 against 33,042 cells, 5,045.6 um2 and 2.14% SLVT in release 1.1 (4,941.7 um2 here).
+
+Power
+-----
+
+The power check (``signoff run signoff/mlsd_tile.toml --only power``, top RTL of the same commit around tile 0)
+gave 8.923 mW at TT, split with ``scripts/power_table.tcl``::
+
+                                        cells  internal switching   leakage     total  (mW)
+    clock gates                           178    0.0252    0.0020    0.0008    0.0279
+    clock tree                           1032    1.0263    0.6671    0.0069    1.7002
+      ungated tree                        118    0.6845    0.3875    0.0012    1.0732
+    flip-flops                           4961    2.0793    0.4678    0.0164    2.5635
+    hold buffers                          712    0.0440    0.0262    0.0000    0.0702
+    synthesis logic and inverters       21371    1.6866    1.4927    0.0330    3.2124
+    port and repair buffers              3157    0.3501    0.9902    0.0086    1.3488
+    total                               31411    5.2113    3.6460    0.0657    8.9230
+
+=======================  =============  =====================  =============
+Tile 0 at TT, workload   Release 1.1    Stitch and spine       All three
+=======================  =============  =====================  =============
+Power                    9.894 mW       9.276 mW               8.923 mW
+Clock (check's figure)   2.111 mW       2.111 mW               1.728 mW
+Ungated tree             1.447 mW       1.448 mW               1.073 mW
+Clock gates              0.082 mW       0.083 mW               0.028 mW
+Leakage                  0.059 mW       0.060 mW               0.066 mW
+=======================  =============  =====================  =============
+
+The parent gates take 0.353 mW off the tile, 0.375 mW of it in the ungated tree, for 0.007 mW more leakage from
+the ECO's SLVT swaps.

@@ -41,17 +41,18 @@ gain a script that adds up the macro's power at SS (`scripts/macro_power.py`) an
 with them, and the release figures below are still release 1.1's. The locked limits hold release 1.1's outlines
 as the die-area goals of both levels, and release 1.1 rebuilt meets them (`runs/clean-signoff-4.rst`).
 
-| Power at TT on the workload, power check of each level | Release 1.1 | Chains along the tree and the new spine | Run |
-|---|---|---|---|
-| `mlsd_tile` (tile 0) | 9.894 mW (2.111 mW clock) | 9.276 mW (2.111 mW clock) | `power-1` |
-| `mlsd_top`, own cells | 11.048 mW (2.987 mW clock) | 8.760 mW (3.108 mW clock) | `top-spine-1` |
-| Macro, 16 tiles and the top | 169.4 mW | 157.2 mW, added from the two rows (-7.2%) | |
-| Tile hold buffers / top hold buffers | 2,254 / 1,637 | 773 / 1,091 | `tile-stitch-1`, `top-spine-1` |
-| Setup at SS / hold at FF | tile +7.7 / +10.9 ps, top +66.7 / +6.9 ps, from sign-off | tile +10.4 / +12.2 ps, top +86.2 / +16.7 ps, from the flow, no sign-off yet | |
+| Power at TT on the workload, power check of each level | Release 1.1 | Chains along the tree and the new spine | With the parent gates too | Run |
+|---|---|---|---|---|
+| `mlsd_tile` (tile 0) | 9.894 mW (2.111 mW clock) | 9.276 mW (2.111 mW clock) | 8.923 mW (1.728 mW clock) | `power-1`, `tile-gates-1` |
+| `mlsd_top`, own cells | 11.048 mW (2.987 mW clock) | 8.760 mW (3.108 mW clock) | not measured again | `top-spine-1` |
+| Macro, 16 tiles and the top | 169.4 mW | 157.2 mW (-7.2%) | 151.5 mW (-10.5%), with the top of the column before | |
+| Tile cells / hold buffers | 33,042 / 2,254 | 31,573 / 773 | 31,411 / 712 | |
+| Tile setup at SS / hold at FF | +7.7 / +10.9 ps, sign-off | +10.4 / +12.2 ps, flow | +6.6 / +8.2 ps, flow | |
+| Top setup at SS / hold at FF | +66.7 / +6.9 ps, sign-off | +86.2 / +16.7 ps, flow | not built | |
 
-The parent clock gates are not in these figures: that tile (`tile-gates-1`) passed global route at +2.1 ps of
-setup at SS and was still in detailed routing when these figures were taken. The macro figure counts tile 0,
-which every beat passes, sixteen times, so it leaves out what the spine saves in the northern tiles.
+"Flow" marks the flow's own extraction, with no sign-off run yet. The macro figures are added from the rows
+above; the last one takes the top of `top-spine-1`, which was built on the tile of the column before. They count
+tile 0, which every beat passes, sixteen times, so they leave out what the spine saves in the northern tiles.
 
 ## RTL freeze and outlines
 
