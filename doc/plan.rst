@@ -554,7 +554,8 @@ settings alone move it by about a third (26,320 to 36,492 cells at D = 8 in the 
 size check is twice each level's first estimate. The delay-only mapping that the flow now uses gives the tile
 26,544 cells and 3,939 um2 at synthesis, and 34,531 placed cells (taps included) and 5,125 um2 at global route
 (run ``tile-map-1``). Release 1.1, built with it, has 33,042 placed cells per tile without taps, 10,130 of the
-top's own and 538,802 placed cells in the macro, taps aside (run ``clean-signoff-3``).
+top's own and 538,802 placed cells in the macro, taps aside (run ``clean-signoff-3``); release 1.2 has 31,411 per
+tile, 11,775 of the top's own and 514,351 in the macro (run ``clean-signoff-5``).
 
 ==========================================  ===========  =======
 Tile unit                                   Flip-flops   Cells
@@ -636,18 +637,22 @@ Static IR drop is limited to 3% per rail for the macro. A tile cell sees the dro
 tile's supply pins plus the tile's own, so the limit is split into 1% inside the tile and 2% in the top.
 
 The power below comes from the switching activity of the sustained workload (``+test=workload``) on the routed
-databases, with no glitch power. At SS the top's check counts each tile with its TT figure, so the total at SS
-was added up from the two levels by hand.
+databases, with no glitch power. The top's check counts each tile with the tile's own TT figure, so the macro's
+figure at SS is added up from the two levels' power checks at SS by ``scripts/macro_power.py`` (``make
+macro-power``). Release 1.2's figures (runs ``signoff-record-1`` and ``clean-signoff-5``):
 
-=========================  ===============  ===============  ======================================
-Level                      TT 0.7 V 25 C    SS 0.63 V 100 C  Runs
-=========================  ===============  ===============  ======================================
-``mlsd_tile``, each        10.87 mW         9.18 mW          ``signoff-tile-2``, ``power-ss-1``
-of it clock                2.16 mW          1.85 mW
-``mlsd_top``, own cells    12.65 mW         10.42 mW         ``signoff-top-2``, ``power-ss-1``
-of it clock                3.55 mW          2.88 mW
-Macro, 16 tiles and top    186.5 mW         157.4 mW         sum of the rows above
-=========================  ===============  ===============  ======================================
+=========================  ===============  ===============
+Level                      TT 0.7 V 25 C    SS 0.63 V 100 C
+=========================  ===============  ===============
+``mlsd_tile``, each        8.923 mW         7.875 mW
+of it clock                1.728 mW         1.498 mW
+``mlsd_top``, own cells    8.772 mW         7.226 mW
+of it clock                3.118 mW         2.516 mW
+Macro, 16 tiles and top    151.5 mW         133.2 mW
+of it clock                30.8 mW          26.5 mW
+=========================  ===============  ===============
 
-Leakage is 0.05 mW a tile at TT and 0.44 mW at SS, so the SS figure is lower than the TT one only because
-the supply is 10% lower.
+Release 1.1 took 169.4 mW at TT and 146.6 mW at SS (run ``power-ss-2``), release 1.0 186.5 mW and 157.4 mW (run
+``power-ss-1``). Leakage is 0.07 mW a tile at TT and 0.58 mW at SS, so the SS figure is lower than the TT one
+only because the supply is 10% lower. The tile's figure is that of tile 0, in the spine's first row, which every
+beat passes; the tiles further north see fewer broadcast toggles, so the macro's figure counts the tiles high.

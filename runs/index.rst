@@ -56,6 +56,9 @@ top-spine-1        mlsd_top    global route       +104.4     0          +17.0 FF
 tile-gates-1       mlsd_tile   routed, ECO        +6.6       0          +8.2 FF     0          0     31,411           4,941.7            8,366
 glitch-1           mlsd_tile   SDF simulation     n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 signoff-record-1   both        signoff --record   +6.6       0          +8.2 FF     n/a        0     31,411 / 11,775  4,941.7 / 1,792.0  8,366 / 163,750
+clean-signoff-5    both        make signoff       +6.6       0          +8.2 FF     n/a        0     31,411 / 11,775  4,941.7 / 1,792.0  8,366 / 163,750
+handoff-3          both        views              n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
+release-1-2        both        release record     +6.6       0          +8.2 FF     n/a        0     31,411 / 11,775  4,941.7 / 1,792.0  8,366 / 163,750
 =================  ==========  =================  =========  =========  ==========  =========  ====  ===============  =================  ================
 
 Cells counts the cells of the level named (the top's own without the tiles, and in ``area-1`` also the tap and
@@ -75,6 +78,7 @@ Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``t
 ``power-ss-2.rst``,
 ``clean-signoff-2.rst``, ``clean-signoff-3.rst``, ``handoff-2.rst``, ``release-1-1.rst``,
 ``clean-signoff-4.rst``, ``tile-stitch-1.rst``, ``power-1.rst``, ``flat-shift-1.rst``, ``hrdata-trace-1.rst``,
-``glitch-1.rst``, ``tile-gates-1.rst``, ``top-spine-1.rst``, ``signoff-record-1.rst``.
+``glitch-1.rst``, ``tile-gates-1.rst``, ``top-spine-1.rst``, ``signoff-record-1.rst``,
+``clean-signoff-5.rst``, ``handoff-3.rst``, ``release-1-2.rst``.
 The DRC column counts the router's markers; the decks' own DRC is in the
 sign-off records.

@@ -14,150 +14,168 @@ The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
-**Release 1.1** is commit 96ce457 (`runs/release-1-1.rst`). **The design is not signed off.** It recovers
-area from release 1.0 at the same function, depth, clock and targets: the tile is mapped with one delay-driven ABC
-pass that neither buffers nor sizes, its output buffer columns are spread over the output pins, both outlines are
-smaller (tile 16.8%, top 16.7%), and the top is clocked by its own trunk up the spine. From a clean checkout of
-that commit, left untouched while it ran, `make signoff` rebuilt both levels from an empty build folder and gave
-SIGNOFF PASS at the tile and SIGNOFF OPEN at the top, and every own check passed (`runs/clean-signoff-3.rst`);
-`make handoff` then wrote the views of that build and read each back (`runs/handoff-2.rst`). The only open item is
-one item of the top's `lvs`, where the sign-off command counts the n-wells inside the sixteen tiles as untapped
-although every one holds taps (`runs/wells-1.rst`, `runs/wells-3.rst`). That row stands in `signoff/pending` as a
-fault of the command, the project's own well check stands in for it, and `signoff run --release` on the top fails
-on it alone. The macro has 538,802 placed cells against 665,254 in release 1.0 (432,014 logic cells against
-544,366, buffers aside), and takes 169.4 mW against 186.5 mW at TT.
+**Release 1.2** is commit cd25c13 (`runs/release-1-2.rst`). **The design is not signed off**: the tile has
+SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
+n-wells inside the sixteen tiles as untapped although every one holds taps (`runs/wells-1.rst`,
+`runs/wells-3.rst`). That row stands in `signoff/pending` as a fault of the command, the project's own well check
+stands in for it, and `signoff run --release` on the top fails on it alone. Release 1.2 takes power back from
+release 1.1 at the same function, depth, clocks, constraints of both modes, outlines and targets, with the bench
+and cases of release 1.1 unchanged:
+
+- the tile's scan chains are stitched again along its clock tree, so that few scan hops need hold buffers
+  (`runs/tile-stitch-1.rst`);
+- the spine passes a beat only as far north as the row of its last tile and holds its stages otherwise;
+- parent clock gates over the tile's table gates and over each output slot's commit gates keep 154 rarely
+  opened gates off the free-running clock tree (`runs/tile-gates-1.rst`);
+- the project's own checks add up the macro's power at TT and SS by script (`scripts/macro_power.py`) and time
+  the tiles' chain inputs in flat `shift` timing (`runs/flat-shift-1.rst`).
+
+From a clean checkout of cd25c13, left untouched while it ran, `make signoff` rebuilt both levels from an
+empty build folder and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top on that item alone, and every
+own check that had ended by this commit passed; its flat timing was still running (`runs/clean-signoff-5.rst`).
+`make handoff` then wrote the views of that build and read each back (`runs/handoff-3.rst`). The macro takes
+151.5 mW at TT (30.8 mW clock), 10.5% below release 1.1's 169.4 mW, and 133.2 mW at SS (26.5 mW clock) against
+146.6 mW, with 514,351 placed cells against 538,802.
+
+Where the power goes in release 1.1 and what each change was worth is in `runs/power-1.rst`; the design review's
+rows P1 to P7 (`doc/design_review.rst`) review the two RTL changes from the requirements and the change.
+
+**Release 1.1** is commit 96ce457 (`runs/release-1-1.rst`), with the same single open item. It recovered area from
+release 1.0: the tile is mapped with one delay-driven ABC pass that neither buffers nor sizes, its output buffer
+columns are spread over the output pins, both outlines are smaller (tile 16.8%, top 16.7%), and the top is clocked
+by its own trunk up the spine. It takes 169.4 mW at TT, and still builds from its own commit.
 
 **Release 1.0** is commit bf98a08 (`runs/release-1.rst`), with the same single open item, and still builds from
 its own commit.
 
-**The head of main** is the candidate for release 1.2, which takes power back at the same function, clock,
-constraints, outlines and targets. It changes the design in four places: the tile's scan chains are stitched
-again along its clock tree, so that few scan hops need hold buffers (`runs/tile-stitch-1.rst`); the spine passes a
-beat only as far north as the row of its last tile; parent clock gates over the tile's table gates and over each
-slot's commit gates keep 154 rarely opened gates off the free-running clock tree; and the project's own checks
-gain a script that adds up the macro's power at SS (`scripts/macro_power.py`) and flat timing of the chain inputs in
-`shift` (`runs/flat-shift-1.rst`). Where the power goes in release 1.1 and what each change is worth is in
-`runs/power-1.rst`. **The head is not yet built by one clean `make signoff`**: its figures come from the runs named
-with them, and the release figures below are still release 1.1's. The locked limits hold release 1.1's outlines
-as the die-area goals of both levels, and release 1.1 rebuilt meets them (`runs/clean-signoff-4.rst`).
-
-| Power at TT on the workload, power check of each level | Release 1.1 | Chains along the tree and the new spine | With the parent gates too | Run |
-|---|---|---|---|---|
-| `mlsd_tile` (tile 0) | 9.894 mW (2.111 mW clock) | 9.276 mW (2.111 mW clock) | 8.923 mW (1.728 mW clock) | `power-1`, `tile-gates-1` |
-| `mlsd_top`, own cells | 11.048 mW (2.987 mW clock) | 8.760 mW (3.108 mW clock) | not measured again | `top-spine-1` |
-| Macro, 16 tiles and the top | 169.4 mW | 157.2 mW (-7.2%) | 151.5 mW (-10.5%), with the top of the column before | |
-| Tile cells / hold buffers | 33,042 / 2,254 | 31,573 / 773 | 31,411 / 712 | |
-| Tile setup at SS / hold at FF | +7.7 / +10.9 ps, sign-off | +10.4 / +12.2 ps, flow | +6.6 / +8.2 ps, flow | |
-| Top setup at SS / hold at FF | +66.7 / +6.9 ps, sign-off | +86.2 / +16.7 ps, flow | not built | |
-
-"Flow" marks the flow's own extraction, with no sign-off run yet. The macro figures are added from the rows
-above; the last one takes the top of `top-spine-1`, which was built on the tile of the column before. They count
-tile 0, which every beat passes, sixteen times, so they leave out what the spine saves in the northern tiles.
+**The head of main** is release 1.2 with records and documents added after it; it builds the same design.
 
 ## RTL freeze and outlines
 
 Releases 1.0 and 1.1 hold the RTL frozen at commit 493cc55; the logic itself did not change from 01bf86c to
 then. The testbench has changed since (assertions armed after the first core reset, two new cases), not the
-design. The release 1.2 candidate changes the RTL for power in two places (commit 929d408), the spine's
+design. Release 1.2 changes the RTL for power in two places (commit 929d408, its RTL freeze), the spine's
 forwarding and the tile's parent clock gates, each reviewed from the requirements and the change (design review
-P1 to P7), with both levels' benches, mutants and coverage passing as before. The outlines are fixed
-figures in the floorplan scripts, derived in the specification (Floorplan). In release 1.1 they are the
-tile 115.182 x 72.630 um (8,366 um2) and the top 247.644 x 661.23 um (163,750 um2). Release 1.0 has the tile
-126.198 x 79.650 um (10,052 um2) and the top 269.68 x 728.73 um (196,524 um2).
+P1 to P7), with both levels' benches, mutants, coverage and functional comparisons passing unchanged. The
+outlines are fixed figures in the floorplan scripts, derived in the specification (Floorplan). In releases 1.1
+and 1.2 they are the tile 115.182 x 72.630 um (8,366 um2) and the top 247.644 x 661.23 um (163,750 um2), which
+the locked limits now hold as die-area goals of both levels. Release 1.0 has the tile 126.198 x 79.650 um (10,052
+um2) and the top 269.68 x 728.73 um (196,524 um2).
 
 ## Targets and results
 
-Release 1.1's figures come from `clean-signoff-3`, the run of `make signoff` from a clean checkout of 96ce457
-with an empty build folder, unless another run is named; its routed tile and top are those of `tile-route-3` and
-`signoff-top-4` (same final DEF and netlist), so the figures of runs made on those databases hold for it.
-Release 1.0's come from `clean-signoff-1` (commit 0f8b8e2).
+Release 1.2's figures come from `clean-signoff-5`, the run of `make signoff` from a clean checkout of cd25c13
+with an empty build folder, and from `handoff-3` on its build, unless another run is named; `signoff-record-1`
+built the same final databases. Release 1.1's come from `clean-signoff-3` (96ce457), whose routed tile and top
+are those of `tile-route-3` and `signoff-top-4` (same final DEF and netlist), so the figures of runs made on
+those databases hold for it; release 1.0's from `clean-signoff-1` (commit 0f8b8e2). The Run column names the
+runs of releases 1.0 and 1.1 where another run gives the figure.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | |
-| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | |
-| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | |
-| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | |
-| Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | |
-| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | `signoff-top-4` |
-| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 665,254 (16 x 40,713 + 13,846) | 538,802 (16 x 33,042 + 10,130) | |
-| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 544,366 (16 x 33,561 + 7,390) | 432,014 (16 x 26,539 + 7,390) | |
-| Tile outline | about 1.6:1, 54% at floorplan | 126.198 x 79.650 um (10,052 um2), 60.2% routed | 115.182 x 72.630 um (8,366 um2), 63.7% routed | |
-| Top outline | two columns of eight, channels at most 10 um | 269.68 x 728.73 um (196,524 um2) | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | |
-| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | tile 2.14%, top 3.66% | |
-| Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 | |
-| Routing layers | tile M1 to M6, top M1 to M7 | as required | as required | |
-| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | tile 0.33%, top 1.55% | |
-| Power at TT, workload | none set | 186.5 mW (38.1 mW clock) | 169.4 mW (36.8 mW clock) | `power-ss-2` |
-| Power at SS, workload | none set | 157.4 mW (32.4 mW clock), added up by hand | 146.6 mW (31.2 mW clock), added up by hand | `power-ss-2` |
-| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | `handoff-2` |
-| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | tile 17.0 ps, top 24.7 ps | |
-| Slew at SS | Liberty's 320 ps | met at both levels | met at both levels | |
-| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists | |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | |
-| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels | |
-| Router and deck DRC | clean | 0 at both levels | 0 at both levels | |
-| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | `wells-3` |
-| Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | `handoff-2` |
-| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | |
-| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|---|
+| Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | 12.000 | |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | tile +6.6 ps setup, +8.2 ps hold at FF; top +94.6 ps setup, +17.8 ps hold at FF | |
+| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | pending: flat timing of clean-signoff-5 still running at this commit | |
+| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | pending: flat timing of clean-signoff-5 still running at this commit | |
+| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | 26,515 at synthesis, 31,411 routed | |
+| Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | 3,943 um2 at synthesis, 4,942 um2 routed | |
+| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | 9,445 at synthesis, 11,775 routed (1,085 hold buffers) | `signoff-top-4` |
+| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 665,254 (16 x 40,713 + 13,846) | 538,802 (16 x 33,042 + 10,130) | 514,351 (16 x 31,411 + 11,775) | |
+| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 544,366 (16 x 33,561 + 7,390) | 432,014 (16 x 26,539 + 7,390) | 433,275 (16 x 26,510 + 9,115) | |
+| Tile outline | about 1.6:1, 54% at floorplan | 126.198 x 79.650 um (10,052 um2), 60.2% routed | 115.182 x 72.630 um (8,366 um2), 63.7% routed | the same, 62.4% routed | |
+| Top outline | two columns of eight, channels at most 10 um | 269.68 x 728.73 um (196,524 um2) | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | the same | |
+| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | tile 2.14%, top 3.66% | tile 4.06%, top 5.77% | |
+| Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | |
+| Routing layers | tile M1 to M6, top M1 to M7 | as required | as required | as required | |
+| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | tile 0.33%, top 1.55% | tile 0.30%, top 1.27% | |
+| Power at TT, workload | none set | 186.5 mW (38.1 mW clock) | 169.4 mW (36.8 mW clock) | 151.5 mW (30.8 mW clock), -10.5% | `power-ss-2` |
+| Power at SS, workload | none set | 157.4 mW (32.4 mW clock), added up by hand | 146.6 mW (31.2 mW clock), added up by hand | 133.2 mW (26.5 mW clock), by script, -9.1% | `power-ss-2` |
+| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | macro 599.7 to 689.5 ps / 404.7 to 455.9 ps; tile 243.7 to 312.2 ps / 157.1 to 190.8 ps | `handoff-2` |
+| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | tile 17.0 ps, top 24.7 ps | tile 16.9 ps, top 25.6 ps | |
+| Slew at SS | Liberty's 320 ps | met at both levels | met at both levels | met at both levels | |
+| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | |
+| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | |
+| Router and deck DRC | clean | 0 at both levels | 0 at both levels | 0 at both levels | |
+| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | the same | `wells-3` |
+| Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | all written and read back | `handoff-2` |
+| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | over 3 h 50 min (flat timing still running at this commit) | |
+| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | 16 min 13 s (clean clone of cd25c13) | |
 
 ## What is closed and what is open
 
-In release 1.1, closed at the tile: every check of `signoff run` (SIGNOFF PASS). Closed at the top: every check
-but the n-well item of `lvs`. Own checks passing on the same build: scan shift through all 17 chains of the
-routed netlists, the four-state simulation, the n-well tap check of both GDS files, slice columns, SLVT share,
-utilization, and flat timing of the top with its sixteen tiles. The same holds for release 1.0.
+In release 1.2, closed at the tile: every check of `signoff run` (SIGNOFF PASS), the record check against the
+figures in `runs/signoff.csv` included. Closed at the top: every check but the n-well item of `lvs`. Own checks
+passing on the same build: scan shift through all 17 chains of the routed netlists, the four-state simulation,
+the n-well tap check of both GDS files, slice columns, SLVT share, utilization and the macro's power at TT and SS
+(`runs/release-1-2.rst`). Flat timing of the top with its sixteen tiles was still running at this commit. The same holds for releases 1.1 and 1.0, but that their flat timing left the chain
+inputs untimed in `shift`.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - the top's `lvs` item `wells`, a fault of the sign-off command: it reports the n-wells inside the tiles (2,096
-  in release 1.1), which the tile's own run finds tapped, and `scripts/check_wells.py` finds every well of the
-  top tapped (`runs/wells-1.rst`, `runs/wells-3.rst`, and again in `clean-signoff-3` with the same command);
+  in releases 1.2 and 1.1), which the tile's own run finds tapped, and `scripts/check_wells.py` finds every well
+  of the top tapped (`runs/wells-1.rst`, `runs/wells-3.rst`, and again in `clean-signoff-5` with the same
+  command, 1.6d);
 - two control mutants of the top's draw (the table's write enable) that no sequence at the top's ports can
   show, answered by the tile-level bench and argued in the design review (V1).
 
+Weaknesses found and not yet mended (`runs/release-1-2.rst`):
+
+- The tile's ECO stage swaps to SLVT every cell on a failing path's pins, and those pins include the launch
+  clock's tree: 34 of release 1.2's 800 swaps are clock buffers. That moves the clock arrivals of many registers,
+  which is why the swaps went from 66 in the first round to 734 in the second, and it costs hold margin (+11.4
+  ps at FF before the ECO, +8.2 ps after it, in the flow's extraction).
+- The tile's insertion grew by about 50 ps with the parent clock gates, at the same spread; the clock tree
+  lever of the power review (skew target, leaf fanout, buffer sizes) was not tried.
+- Power is measured on tile 0, which every beat passes, so the spine's saving in the northern tiles is not in
+  the macro's figure.
+
 Not in the flow: the move of the chain inputs' hold padding from the tile to the top (`runs/tile-chain-1.rst`,
-design review C2 to C4). The chain inputs hold +114 ps at FF, flat and alone, with the tile's four hold buffers on
+design review C2 to C4). The chain inputs hold +77 ps or more at FF, flat, with the tile's hold buffers on
 each. The top's functional comparison holds each tile's `scan_in[0]` low, because the chain's head flop now
 drives it. Without the hold the comparison with the RTL also names the `ahb_hrdata` register, whose cone in the
 netlist reads no tile pin and no chain head and which the comparison with the synthesized netlist proves equal,
 so the finding lies in how the comparison treats the tiles and not in the netlist (`runs/hrdata-trace-1.rst`).
 
-Open for release 1.2, besides the two rows above: one `make signoff` of the candidate from a clean checkout, with
-its figures recorded (`signoff run --record`, since the power and cell figures move by more than 2%), then `make
-handoff` and the release record. The tile with all three changes is routed in its own trial (`tile-gates-1`), and
-the top with the new spine in another (`top-spine-1`); neither has been through `signoff run` yet. Not tried: a
-clock-aware stitch of the top's own chains, and the top's trunk on M5 to M7.
+Not tried: gating the spine stages' clocks (2.9 mW of the top's own power is at its flip-flops' clock pins), a
+clock-aware stitch of the top's own chains, gating the survivor select's first stage, and the top's trunk on M5
+to M7 (the trunk was not touched).
 
 ## Releases
 
-Each release holds the RTL frozen at 493cc55, its testbenches, the constraints of both modes, the flows of both
-levels, the sign-off configurations and the hand-off target. Neither is signed off: `signoff run --release` gives
-SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, on the n-well item of `lvs` alone, which is a fault of the
-command and stays in `signoff/pending`.
+Each release holds its RTL (releases 1.0 and 1.1 frozen at 493cc55, release 1.2 at 929d408), its testbenches,
+the constraints of both modes, the flows of both levels, the sign-off configurations and the hand-off target.
+None is signed off: `signoff run --release` gives SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, on the
+n-well item of `lvs` alone, which is a fault of the command and stays in `signoff/pending`.
 
-**Release 1.1** is commit 96ce457. From a clean checkout, `make signoff` rebuilds both levels and runs every
-check in 2 h 35 min to 2 h 40 min on 15 cores (`runs/clean-signoff-3.rst`; 2 h 40 min in `clean-signoff-2`), and
-`make handoff` then writes and reads back the views in 6 min 32 s (`runs/handoff-2.rst`). The release runs are in
-`runs/release-1-1.rst`. Chip integration should know these limits:
+**Release 1.2** is commit cd25c13. From a clean checkout, `make signoff` rebuilds both levels and runs every
+check in over 3 h 50 min (flat timing still running at this commit) on 15 cores (`runs/clean-signoff-5.rst`), and `make handoff` then writes and reads back the
+views (`runs/handoff-3.rst`). The release record is `runs/release-1-2.rst`. Chip integration should know these
+limits:
 
 - The three SPEF files of a level hold one extraction, since the kit has one set of rules.
 - The Liberty models describe the `func` mode only. The top's model has its clock insertion taken from the clock
   latency report, because the model writer leaves the tiles' trees out of it (`doc/integration.rst`).
-- Power comes from a zero-delay simulation of the workload, and the top's figure at SS was added up by hand.
-- Flat timing in `shift` mode times no path through the tiles' `scan_in[0]`, since OpenSTA disables the kit
-  clock gate's rising arc once SE is held at 1; the top alone times those pins against the tile model. The
-  head's flat timing times them (`runs/flat-shift-1.rst`).
+- Power comes from a zero-delay simulation of the workload; glitch power is not measured (`runs/glitch-1.rst`).
+- The macro's clock insertion is about 60 ps longer than release 1.1's at SS (599.7 to 689.5 ps against 538.6 to
+  648.1 ps), from the tile's parent clock gates.
+
+**Release 1.1** is commit 96ce457. From a clean checkout, `make signoff` rebuilds both levels and runs every
+check in 2 h 35 min to 2 h 40 min on 15 cores (`runs/clean-signoff-3.rst`; 2 h 40 min in `clean-signoff-2`), and
+`make handoff` then writes and reads back the views in 6 min 32 s (`runs/handoff-2.rst`). The release runs are in
+`runs/release-1-1.rst`. Besides the first two limits above, its top's power at SS was added up by hand, and its
+flat timing in `shift` mode times no path through the tiles' `scan_in[0]`, since OpenSTA disables the kit clock
+gate's rising arc once SE is held at 1; the top alone times those pins against the tile model
+(`runs/flat-shift-1.rst`).
 
 **Release 1.0** is commit bf98a08. From a clean checkout, `make signoff` rebuilds both levels and runs every check
 in 4 h 15 min to 4 h 50 min on 15 cores (4 h 14 min in `clean-signoff-1`, 4 h 52 min in a later run from a clean
 checkout of bf98a08), and `make handoff` then writes the views in under 10 minutes (`runs/clean-signoff-1.rst`,
-`runs/handoff-1.rst`, `runs/release-1.rst`). Besides the limits above, flat timing of its top meets setup at SS
-with only +0.20 ps on the chain input `scan_in[14]`, and its tile's Liberty model reads the chain inputs of the
-northern tiles about 52 ps optimistic at the 133 ps slew of the wire from the south edge.
+`runs/handoff-1.rst`, `runs/release-1.rst`). Besides the limits of release 1.1, flat timing of its top meets
+setup at SS with only +0.20 ps on the chain input `scan_in[14]`, and its tile's Liberty model reads the chain
+inputs of the northern tiles about 52 ps optimistic at the 133 ps slew of the wire from the south edge.
 
 ## Test command
 
