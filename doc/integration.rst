@@ -182,7 +182,8 @@ Views that are estimates or partial:
 - SPEF: one extraction at the kit's single set of rules serves all three corners.
 - The tile's models: they give each input's setup and hold as tables of clock and pin slew, with the on-chip
   variation derates in. On the tiles' scan chain inputs, flat timing of the macro with its sixteen tile netlists
-  and the macro timed alone with the models agree within 1 ps (run ``release-1-1``). Release 1.0's models read
+  and the macro timed alone with the models agree within 1.5 ps in ``func`` and ``shift`` (run
+  ``clean-signoff-5``; within 1 ps in ``func`` in release 1.1, run ``release-1-1``). Release 1.0's models read
   those inputs about 52 ps optimistic at the 133 ps slew of the wire from the south edge.
 - The models hold no ``shift`` timing: scan shift is timed from the netlist, the SPEF and the ``shift`` SDC.
 - Power figures come from a zero-delay simulation of the workload, so glitch power is left out. The macro takes

@@ -4,7 +4,7 @@ Release 1.2
 Release 1.2 is commit cd25c13. It takes power back from release 1.1 at the same function, depth, clocks,
 constraints of both modes, outlines and targets. ``make signoff`` from a clean checkout of that commit, with an
 empty build folder and left untouched while it ran, gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top on
-the command's n-well item alone, and every own check that had ended passed (``clean-signoff-5``; its flat timing is reported there); ``make handoff`` then wrote the
+the command's n-well item alone, and every own check passed (``clean-signoff-5``); ``make handoff`` then wrote the
 views of that build and read each back. The changes against release 1.1 (96ce457), each chosen from the power
 table of ``power-1``, are:
 
@@ -75,13 +75,13 @@ Tile outline                                115.182 x 72.630 um         the same
 Top outline                                 247.644 x 661.23 um         the same (163,750 um2)
 Setup at SS, tile / top                     +7.7 / +66.7 ps             +6.6 / +94.6 ps
 Hold at FF, tile / top                      +10.9 / +6.9 ps             +8.2 / +17.8 ps
-Flat, worst setup at SS                     +13.57 ps (inside a tile)   pending
-Flat, worst hold at FF                      +6.94 ps (``scan_in[16]``)  pending
-Flat, shift-mode chain inputs               untimed                     pending
+Flat, worst setup at SS                     +13.57 ps (inside a tile)   +12.00 ps (inside a tile)
+Flat, worst hold at FF                      +6.94 ps (``scan_in[16]``)  +9.81 ps (inside a tile)
+Flat, chain inputs, setup SS / hold FF      +65.7 / +114.3 ps (func)    +140.1 / +77.1 ps (both modes)
 Static IR drop, tile / top                  0.33% / 1.55%               0.30% / 1.27%
 SLVT share, tile / top                      2.14% / 3.66%               4.06% / 5.77%
 CI, ``bash .ci/run``                        11 min 14 s                 16 min 13 s
-``make signoff``, empty build folder        2 h 35 min to 2 h 40 min    pending
+``make signoff``, empty build folder        2 h 35 min to 2 h 40 min    4 h 19 min, beside other runs
 ==========================================  ==========================  ==========================
 
 The macro takes 17.8 mW (10.5%) less at TT than release 1.1, which meets the aim of at least 10%, and 13.3 mW
@@ -92,12 +92,46 @@ cells at synthesis grew by 1,939, since each spine stage now compares its row wi
 
 The CI time is that of a clean clone of cd25c13 with an empty home and ``CI=true``, beside this run's tile build.
 
-Flat timing of ``clean-signoff-5`` was still running when this record was first committed.
+Flat timing and the chain inputs
+--------------------------------
+
+Flat timing of the routed top with its sixteen routed tiles met every mode and corner (``clean-signoff-5``, where
+the full table is). The worst paths lie inside a tile: +12.00 ps of setup at SS and +9.81 ps of hold at FF. The
+tiles' ``scan_in[0]`` pins are now timed in ``shift`` too, since the flat session reads a run-time copy of the kit's
+clock gate Liberty without the condition under which OpenSTA drops the gate's rising arc (``flat-shift-1``): flat
+and the top alone agree within 1.5 ps in both modes (+140.1 / +141.3 ps setup at SS, +77.1 / +78.2 ps hold at FF).
+The chain inputs' hold at FF is lower than release 1.1's +114.3 ps; the tile now has 2 hold buffers on its chain
+inputs where it had 4, which may account for it (not traced). The flat script's rejection of an untimed chain input was seen to fail
+on a copy of this run's results with that one line changed (``clean-signoff-5``).
+
+``make signoff`` took 4 h 19 min, not the 2 h 35 to 2 h 40 min of release 1.1: its tile build (1 h 57 min) ran
+beside the CI dry run and the work on ``signoff-record-1``'s build, and the macro's power (17 min) is a new part.
+
+Found and not yet mended
+------------------------
+
+- The tile's ECO stage (``flow/mlsd_tile/eco.tcl``) swaps to SLVT every cell whose pin lies on a failing setup
+  path, and those pins include the launch clock's tree: 34 of the 800 swaps are clock buffers (among them
+  ``clkbuf_2_2_0_clk_regs`` and ``clkbuf_3_3__f_clk_regs``, read from ``eco_swaps.txt``). Speeding up a branch of
+  the tree moves the clock of every register below it, which is the likely cause of the jump from -2.3 ps after
+  routing to -33.9 ps after the first 66 swaps, and of the further 734; hold at FF fell from +11.4 ps to +8.2 ps
+  over the stage (flow's extraction). The swaps should skip the clock network. Not changed in this release.
+- The tile's insertion grew by about 50 ps with the parent gates; the clock tree itself (skew target, leaf fanout,
+  buffer sizes) was not tuned.
+- The spine's saving in the northern tiles is not in the macro's figure, which counts tile 0 sixteen times.
+- Not tried: gating the spine stages' clocks (2.91 mW at the top's flip-flop clock pins), a clock-aware stitch of
+  the top's own chains, gating the survivor select's first stage, and the top's trunk on M5 to M7 (the trunk was
+  not touched).
 
 Hand-off views
 --------------
 
-``make handoff`` on the build of ``clean-signoff-5`` wrote every view and read each back (``handoff-3``).
+``make handoff`` on the build of ``clean-signoff-5`` wrote every view and read each back in 10 min 3 s
+(``handoff-3``). The macro's clock insertion from the ``clk`` pin is 599.7 to 689.5 ps at SS and 404.7 to 455.9 ps
+at FF (rising edge), and the tile's 243.7 to 312.2 ps and 157.1 to 190.8 ps.
+
+The release runs (``signoff run --release`` on each level of this build) were still running when this record was
+committed.
 
 Status
 ------

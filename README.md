@@ -32,7 +32,7 @@ and cases of release 1.1 unchanged:
 
 From a clean checkout of cd25c13, left untouched while it ran, `make signoff` rebuilt both levels from an
 empty build folder and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top on that item alone, and every
-own check that had ended by this commit passed; its flat timing was still running (`runs/clean-signoff-5.rst`).
+own check passed, flat timing of the top with its sixteen tiles included (`runs/clean-signoff-5.rst`).
 `make handoff` then wrote the views of that build and read each back (`runs/handoff-3.rst`). The macro takes
 151.5 mW at TT (30.8 mW clock), 10.5% below release 1.1's 169.4 mW, and 133.2 mW at SS (26.5 mW clock) against
 146.6 mW, with 514,351 placed cells against 538,802.
@@ -75,8 +75,8 @@ runs of releases 1.0 and 1.1 where another run gives the figure.
 |---|---|---|---|---|---|
 | Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | 12.000 | |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | tile +6.6 ps setup, +8.2 ps hold at FF; top +94.6 ps setup, +17.8 ps hold at FF | |
-| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | pending: flat timing of clean-signoff-5 still running at this commit | |
-| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | pending: flat timing of clean-signoff-5 still running at this commit | |
+| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | every mode and corner met, worst +12.00 ps of setup at SS and +9.81 ps of hold at FF, both inside a tile | |
+| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | within 1.5 ps: +140.1 / +141.3 ps setup at SS, +77.1 / +78.2 ps hold at FF, and now timed in `shift` too | |
 | Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | 26,515 at synthesis, 31,411 routed | |
 | Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | 3,943 um2 at synthesis, 4,942 um2 routed | |
 | Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | 9,445 at synthesis, 11,775 routed (1,085 hold buffers) | `signoff-top-4` |
@@ -100,7 +100,7 @@ runs of releases 1.0 and 1.1 where another run gives the figure.
 | LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | the same | `wells-3` |
 | Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | all written and read back | `handoff-2` |
-| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | over 3 h 50 min (flat timing still running at this commit) | |
+| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | 4 h 19 min (`clean-signoff-5`, beside other runs, with the macro's power added) | |
 | CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | 16 min 13 s (clean clone of cd25c13) | |
 
 ## What is closed and what is open
@@ -108,9 +108,10 @@ runs of releases 1.0 and 1.1 where another run gives the figure.
 In release 1.2, closed at the tile: every check of `signoff run` (SIGNOFF PASS), the record check against the
 figures in `runs/signoff.csv` included. Closed at the top: every check but the n-well item of `lvs`. Own checks
 passing on the same build: scan shift through all 17 chains of the routed netlists, the four-state simulation,
-the n-well tap check of both GDS files, slice columns, SLVT share, utilization and the macro's power at TT and SS
-(`runs/release-1-2.rst`). Flat timing of the top with its sixteen tiles was still running at this commit. The same holds for releases 1.1 and 1.0, but that their flat timing left the chain
-inputs untimed in `shift`.
+the n-well tap check of both GDS files, slice columns, SLVT share, utilization, the macro's power at TT and SS,
+and flat timing of the top with its sixteen tiles in both modes and three corners, the tiles' chain inputs in
+`shift` included (`runs/release-1-2.rst`). The same holds for releases 1.1 and 1.0, but that their flat timing
+left the chain inputs untimed in `shift` and their power at SS was added up by hand.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -133,8 +134,7 @@ Weaknesses found and not yet mended (`runs/release-1-2.rst`):
   the macro's figure.
 
 Not in the flow: the move of the chain inputs' hold padding from the tile to the top (`runs/tile-chain-1.rst`,
-design review C2 to C4). The chain inputs hold +77 ps or more at FF, flat, with the tile's hold buffers on
-each. The top's functional comparison holds each tile's `scan_in[0]` low, because the chain's head flop now
+design review C2 to C4). The chain inputs hold +77.1 ps at FF, flat (`clean-signoff-5`), with the tile's hold buffers on each. The top's functional comparison holds each tile's `scan_in[0]` low, because the chain's head flop now
 drives it. Without the hold the comparison with the RTL also names the `ahb_hrdata` register, whose cone in the
 netlist reads no tile pin and no chain head and which the comparison with the synthesized netlist proves equal,
 so the finding lies in how the comparison treats the tiles and not in the netlist (`runs/hrdata-trace-1.rst`).
@@ -151,7 +151,7 @@ None is signed off: `signoff run --release` gives SIGNOFF PASS at the tile and S
 n-well item of `lvs` alone, which is a fault of the command and stays in `signoff/pending`.
 
 **Release 1.2** is commit cd25c13. From a clean checkout, `make signoff` rebuilds both levels and runs every
-check in over 3 h 50 min (flat timing still running at this commit) on 15 cores (`runs/clean-signoff-5.rst`), and `make handoff` then writes and reads back the
+check in 4 h 19 min on 15 cores beside other runs (`runs/clean-signoff-5.rst`), and `make handoff` then writes and reads back the
 views (`runs/handoff-3.rst`). The release record is `runs/release-1-2.rst`. Chip integration should know these
 limits:
 
