@@ -185,8 +185,9 @@ inputs of the northern tiles about 52 ps optimistic at the 133 ps slew of the wi
 and vector check, a four-state Icarus simulation (`make xprop`), the bench, mutants and coverage at each level
 (`signoff run --only lock,design,bench,mutants,coverage`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
-placed tile and the placed top, and the top's floorplan and scan checks. It took 11 min 14 s from a clean clone
-of 96ce457 on 15 cores, with an empty home, `CI=true` and a flow run beside it.
+placed tile and the placed top, and the top's floorplan and scan checks. It took 16 min 13 s from a clean clone
+of cd25c13 on 15 cores, with an empty home, `CI=true` and the release run's tile build beside it (11 min 14 s
+for 96ce457).
 
 ## Other targets
 
