@@ -36,7 +36,8 @@ Release 1.1 from ``clean-signoff-3``, ``power-ss-2`` and ``handoff-2``; release 
 and its figures equal this run's). Power is the sign-off command's power check on the workload's zero-delay
 activity, added up for the macro by ``scripts/macro_power.py`` (``make macro-power``) as ``power-ss-2`` added it
 by hand: each tile counts with the figure of tile 0. Hold buffers are counted by what they protect with
-``scripts/hold_buffers.tcl`` on the routed databases. Clock insertion is the hand-off models' rising edge from the
+``scripts/hold_buffers.tcl`` on the routed databases (release 1.1's on those of ``clean-signoff-4``, release
+1.2's on those of this run). Clock insertion is the hand-off models' rising edge from the
 ``clk`` pin, with the tiles' trees in the macro's figure; the tile's spread at SS is the flow's own measurement
 at the 4,961 registers (``tile-route-3``, ``tile-gates-1``). Release 1.1's sign-off skew is read from the report of
 ``clean-signoff-4``, which rebuilt release 1.1's design with the same figures.
@@ -130,8 +131,22 @@ Hand-off views
 (``handoff-3``). The macro's clock insertion from the ``clk`` pin is 599.7 to 689.5 ps at SS and 404.7 to 455.9 ps
 at FF (rising edge), and the tile's 243.7 to 312.2 ps and 157.1 to 190.8 ps.
 
-The release runs (``signoff run --release`` on each level of this build) were still running when this record was
-committed.
+Release runs
+------------
+
+``signoff run --release`` on each level, in the clone and on the build of ``clean-signoff-5``, each with its own
+output folder: the tile's from 17:10 to 17:38 beside that run's flat timing, the top's from 17:26 to 18:09 beside
+a CI dry run::
+
+    SIGNOFF PASS mlsd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mlsd_top (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  lvs          6 of 7 items passed, 623 s
+            fail wells: 2096 n-wells reach no tap (fill every row): 188.973,359.91 um, 188.973,360.45 um, ...
+
+Both ran ``lock`` and ``record`` and passed them, and coverage and mutants, which count the design's own bench at
+a release, passed at both levels (at the top with the two known control survivors of the table's write enable).
+At a release nothing may stay open, so the top fails on the n-well item, the command's fault recorded in
+``wells-1`` and ``wells-3``.
 
 Status
 ------
