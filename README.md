@@ -37,6 +37,26 @@ own check passed, flat timing of the top with its sixteen tiles included (`runs/
 151.5 mW at TT (30.8 mW clock), 10.5% below release 1.1's 169.4 mW, and 133.2 mW at SS (26.5 mW clock) against
 146.6 mW, with 514,351 placed cells against 538,802.
 
+| Release 1.1 against release 1.2 | Release 1.1 (`clean-signoff-3`, `power-ss-2`) | Release 1.2 (`clean-signoff-5`) |
+|---|---|---|
+| Power at TT: macro / tile / top's own (clock) | 169.4 (36.8, 21.7%) / 9.894 (2.111) / 11.048 (2.987) mW | 151.5 (30.8, 20.3%) / 8.923 (1.728) / 8.772 (3.118) mW |
+| Power at SS: macro / tile / top's own (clock) | 146.6 (31.2, 21.3%) / 8.59 (1.80) / 9.06 (2.41) mW | 133.2 (26.5, 19.9%) / 7.875 (1.498) / 7.226 (2.516) mW |
+| Glitch power | not measured | not measured (`runs/glitch-1.rst`) |
+| Tile hold buffers: scan hops / input ports / functional / chain inputs | 2,254: 1,673 / 556 / 21 / 4 | 712: 213 / 473 / 24 / 2 |
+| Top's hold buffers: scan hops / input ports / functional / chain inputs | 1,637: 1,312 / 213 / 96 / 16 | 1,085: 801 / 211 / 57 / 16 |
+| Tile insertion at SS, flow (spread) | 274.6 to 336.9 ps (62.3 ps) | 321.1 to 387.3 ps (66.2 ps) |
+| Macro insertion, model, SS / FF | 538.6 to 648.1 / 367.2 to 428.5 ps | 599.7 to 689.5 / 404.7 to 455.9 ps |
+| Placed cells: tile / top's own / macro | 33,042 / 10,130 / 538,802 | 31,411 / 11,775 / 514,351 |
+| Cell area: tile / top's own | 5,045.6 / 1,648.6 um2 | 4,941.7 / 1,792.0 um2 |
+| Outlines: tile / top | 8,366 / 163,750 um2 | the same |
+| Setup at SS / hold at FF: tile; top | +7.7 / +10.9 ps; +66.7 / +6.9 ps | +6.6 / +8.2 ps; +94.6 / +17.8 ps |
+| Flat: setup at SS / hold at FF | +13.57 / +6.94 ps | +12.00 / +9.81 ps |
+| Static IR drop: tile / top | 0.33% / 1.55% | 0.30% / 1.27% |
+| CI / `make signoff` from an empty build folder | 11 min 14 s / 2 h 35 min to 2 h 40 min | 16 min 13 s / 4 h 19 min (beside other runs) |
+
+Hold buffers are counted by `scripts/hold_buffers.tcl` (release 1.1's on `clean-signoff-4`, its rebuild); the
+release record `runs/release-1-2.rst` gives the sources of each row.
+
 Where the power goes in release 1.1 and what each change was worth is in `runs/power-1.rst`; the design review's
 rows P1 to P7 (`doc/design_review.rst`) review the two RTL changes from the requirements and the change.
 
