@@ -117,7 +117,8 @@ scan-shift: top-final tile-final
 flat-timing: top-final tile-final
 	bash scripts/flat_timing.sh
 
-# slice columns, SLVT share, utilization and n-well taps of each routed level
+# slice columns, SLVT share, utilization, n-well taps, spare groups and the clock
+# network through the ECO, of each routed level
 # The top's own well check stands in for sign-off's, which counts the tiles'
 # wells but not their taps (runs/wells-1.rst).
 FINAL_CHECK = env CHECK_DB=$(2) $(3) openroad -no_init -no_splash -threads 4 -exit scripts/check_$(1).tcl
@@ -131,6 +132,10 @@ final-checks: top-gds tile-gds
 	$(call FINAL_CHECK,slvt_share,$(TOP_BUILD)/final.odb)
 	$(call FINAL_CHECK,utilization,$(TILE_BUILD)/final.odb,CHECK_MAX_PCT=65)
 	$(call FINAL_CHECK,utilization,$(TOP_BUILD)/final.odb,CHECK_MAX_PCT=65)
+	$(call FINAL_CHECK,spares,$(TILE_BUILD)/final.odb,CHECK_PLACED=$(TILE_BUILD)/place.odb CHECK_REACH_UM=20)
+	$(call FINAL_CHECK,spares,$(TOP_BUILD)/final.odb,CHECK_PLACED=$(TOP_BUILD)/place.odb)
+	$(call FINAL_CHECK,clock_network,,CHECK_BEFORE=$(TILE_BUILD)/route.odb CHECK_AFTER=$(TILE_BUILD)/final.odb CHECK_CLOCKS=clk)
+	$(call FINAL_CHECK,clock_network,,CHECK_BEFORE=$(TOP_BUILD)/route.odb CHECK_AFTER=$(TOP_BUILD)/final.odb CHECK_CLOCKS="clk hclk")
 
 clean:
 	rm -rf build/flow_tile build/flow_top build/signoff

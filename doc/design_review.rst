@@ -402,6 +402,84 @@ reset, and idle cycles with random data at ``smp_data``. The faults found are be
        child latches its enable while the parent's clock is low, as a gate on the free clock does.
      - The benches of both levels and the tile's gate-level runs in sign-off.
 
+Review of the spare cells and the ECO stage
+===========================================
+
+The spare-cell plan and the mended ECO stage of release 1.3 were reviewed from the requirements and the plan
+alone (Salakot-MLSD Specification, Spare cells). Each change that the spares must serve was worked through one
+group's cells, and the group's loads, the Vt choice, the clocking of a used spare flip-flop and the ECO's hold rule
+were checked against the kit's Liberty and the tile's release 1.2 figures. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A configuration bit at a new register address needs a decode of ``ahb_haddr[11:2]``, ten bits, which is
+       at least nine two-input gates and inverters for the zero bits. With the load-or-hold select, the reset
+       gate and the read data, that is more than the eight two-input gates of one group, although the plan
+       said one group serves one configuration bit.
+     - Minor
+     - The plan now puts a new bit into an unused bit of a register whose write strobe and read path exist
+       (CTRL bits 31 to 1), which fits one group, and says that a bit at a new address takes a second group.
+       The south band holds three groups 40 um apart.
+     - Not rehearsed; the rehearsal changes the tile.
+   * - E2
+     - One group has a single AND2 for the synchronous reset of two spare flip-flops.
+     - Minor
+     - None needed. The scan flip-flop stores QN, the inverse of D, so a NAND2 of the data and ``rst_n`` gives
+       the same reset with the opposite polarity at QN, which the change's logic takes as it takes every
+       other register's QN.
+     - The functional comparison of a rehearsed change.
+   * - E3
+     - The group's TIELO drives every spare input of its group but the flip-flops' clocks (41), about 34 fF with the wire (pin capacitances
+       0.46 to 1.05 fF in the kit's Liberty), far above the load that a tie cell in the logic drives.
+     - Minor
+     - None needed. The kit gives the tie cell no capacitance or fanout limit, and the net is constant. The
+       electrical check of sign-off judges it with the rest.
+     - Sign-off's electrical check at both levels.
+   * - E4
+     - A used spare flip-flop on a short path may need hold padding at FF, and the SLVT gates of a group add
+       the least delay of any flavour (a BUFx2 about 6 ps at FF).
+     - Minor
+     - None in the mix. One group's buffer and two inverters give about 15 ps; a longer pad takes a
+       neighbouring group's, 19 um away in the tile.
+     - The rehearsal's hold at FF.
+   * - E5
+     - The spares add 58.4 um2 to the tile's 7,964.7 um2 core, about 0.7 points of utilization on release
+       1.2's 62.4% (taps included), against the routed ceiling of 65%.
+     - Minor
+     - None needed; the margin is about 1.8 points.
+     - ``scripts/check_utilization.tcl`` on the routed tile.
+   * - E6
+     - The ECO stage keeps hold at FF at or above its value before the ECO, but that floor is the flow's own
+       figure, which can differ from sign-off's by a few ps.
+     - Minor
+     - None needed. The stage leaves hold untouched when no swap lies on a hold path near the floor (3 ps
+       around it), and sign-off judges hold at FF on the final database.
+     - Sign-off's hold at FF, the ECO record's hold before and after.
+   * - E7
+     - Spare flip-flops with the clock pin tied low are registers that no clock reaches. Sign-off's constrained
+       check on the placed tile reports "48 register clock pins have no clock" and "48 registers are clocked in
+       no mode", so the tile cannot sign off with them.
+     - Serious
+     - The spare flip-flops are sinks of the functional clock tree, with D, SE and SI tied (south band: one
+       on ``hclk``). The cost is their clock power, about 0.3 mW in the macro, which the power figures carry.
+       A gate held closed ahead of them would stop the clock in the timer too, so it was not taken.
+     - Sign-off's constrained and clocks checks at both levels; ``scripts/check_spares.tcl``.
+   * - E8
+     - A metal-only change may not touch M1, but the detailed router can add M1 pieces for pin access. A
+       change routed with them would alter a base layer.
+     - Minor
+     - The rehearsal's route keeps to M2 and up, and the comparison of the base layers, M1 included, shows
+       whether any M1 moved.
+     - The rehearsal's base-layer comparison.
+
 Verification findings
 =====================
 

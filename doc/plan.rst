@@ -537,6 +537,118 @@ of its row across the 5 um channels.
 The other edges have no pins.
 
 
+Spare cells
+===========
+
+The die carries 32 macros, so a fault found after tape-out is cheapest to fix on metal alone, reusing every
+base layer. Both levels therefore carry groups of spare cells, placed with the logic and wired to nothing but
+their own tie cell. A change then reconnects spares on the layers that it may touch and adds no cell.
+
+Changes to serve
+----------------
+
+The mix is sized for the changes that the design is most likely to need, one or two at a time:
+
+- a gate or two on one bit of a branch metric, a survivor compare or a reliability update, such as a rounding fix
+  (XOR or XNOR), a changed compare term (AOI, OAI, NAND, NOR) or a select between two values (AO22 as a 2:1
+  multiplexer, with an inverter for the select);
+- an inverted or re-gated enable, such as a clock gate's enable or a commit condition (inverter, NAND2, NOR2,
+  AND2);
+- a changed saturation or rounding constant. Synthesis folds constants into the logic, so a changed constant
+  becomes a few gates and a tie. TIEHI gives a 1, and the group's TIELO a 0;
+- one configuration bit more in the top's register file, in an unused bit of a register whose write strobe and
+  read path exist (CTRL bits 31 to 1). It takes a flip-flop on ``hclk``, a load-or-hold select (AO22), an AND2
+  for the synchronous reset and an AO22 or AOI into the read data. A bit at a new address also needs a decode of
+  ten address bits, about nine gates more, and so takes a second group;
+- a flip-flop more to hold a state bit or to retime a path, with an AND2 for the synchronous reset.
+
+One group holds enough for the register bit or for two of the smaller changes:
+
+================  =====  ===========  ==========================================================
+Cell              Count  Area (um2)   Serves
+================  =====  ===========  ==========================================================
+SDFHx1 (LVT)      2      0.729        state bit, retiming, configuration bit
+AO22x1            2      0.262        2:1 select, load-or-hold, read data
+XOR2x1, XNOR2x1   1, 1   0.350        bit flip, rounding
+AOI22x1           1      0.146        compare term, read data
+AOI21x1, OAI21x1  1, 1   0.233        compare term, enable
+NAND2x1, NOR2x1   2, 2   0.350        enable, decode
+AND2x2            1      0.087        synchronous reset, enable
+BUFx2             1      0.073        hold fix, repeater
+INVx2             2      0.117        inverted enable, select
+TIEHIx1 (LVT)     1      0.044        changed constant
+TIELOx1 (LVT)     1      0.044        ties the group's inputs, changed constant
+Group             19     2.435
+================  =====  ===========  ==========================================================
+
+The gates are SLVT. A change on metal alone cannot swap a Vt later, and the tile's slowest paths close at SS
+with a few ps to spare (+6.6 ps in release 1.2), so a gate added to such a path must be the fastest one. An SLVT
+gate at SS is about 17% faster than LVT and a third faster than RVT (INVx2 19.6, 23.2 and 28.7 ps in the kit's
+Liberty at the middle of its tables). The cost is leakage: about 1.5 nW a gate at TT against 0.15 nW in LVT, or
+about 0.01 mW at TT and 0.08 mW at SS for the 7,500 spares of the macro. The flip-flops are LVT like the design's 4,809 own, so a used
+one launches and holds like its neighbours. SLVT stays far below its cap of 28%: the spares add about 1.4% of the
+tile's cells.
+
+Spare flip-flops
+----------------
+
+A spare flip-flop has D, SE and SI tied low and its clock pin on the functional clock, so it is an ordinary sink
+of the tree, balanced with the registers around it. A change that uses one rewires D and QN only, and its clock
+arrives within the tree's spread of its new neighbours'. In the south band each group's second flip-flop is on
+``hclk``, for a configuration bit, and every other spare flip-flop is on ``clk``.
+
+The first plan tied the clock pin low as well, so that a spare would draw no clock power. Sign-off rejects that:
+its constrained check reports every register that no clock reaches ("48 register clock pins have no clock:
+spare_g00_flop0/CLK ..." on the placed tile), and the specification requires every register to be timed. A gate
+held closed ahead of the spares does not help, because its constant enable stops the clock in the timer as well.
+The cost of a clocked spare is the clock power of one flip-flop, about 0.35 uW at TT (the tile's clock power
+divided by its registers), or about 17 uW per tile for its 48 spares and 0.3 mW in the macro (0.2%). The tree
+builder stops on a do-not-touch sink, so the spare flip-flops are fixed in place but left touchable; no stage
+has cause to size them, since they start and end no timed path.
+
+Spare flip-flops stay off the scan chains. A change can thread a used one into its neighbour's chain with two
+more connections (SI from the chain's previous QN, SE to the scan enable). Without that, faults in its cone are
+not tested.
+
+Count, spread and names
+-----------------------
+
+=============  ======  =====  ==========  =======================================================
+Level          Groups  Cells  Area (um2)  Placement
+=============  ======  =====  ==========  =======================================================
+``mlsd_tile``  24      456    58.4        a grid of 6 x 4 over the core, one group per cell of
+                                          about 18.8 x 17.6 um, about 1.2% of the tile's cells
+``mlsd_top``   12      228    29.2        one in the spine at the middle of each tile row, three
+                                          in the south band 40 um apart about the spine and one
+                                          in the north band, about 1.6% of the top's own cells
+=============  ======  =====  ==========  =======================================================
+
+In the tile every register is within about 14 um of a group's middle, well inside the 20 um that a change's
+wiring should not exceed. The macro holds 16 x 456 + 228 = 7,524 spare cells. A change inside the tile is a
+change of the hardened tile, so all 16 copies take it.
+
+Each group is placed at its point before global placement as fixed instances on free sites between the tap
+cells and the slice columns, so the logic is placed around it. Every spare but the flip-flops is also
+do-not-touch. No later stage sizes, buffers, moves, removes or swaps a spare, and ``scripts/check_spares.tcl``
+holds the routed database to the placed one and each spare's pins to its tie net, its clock and its supplies.
+
+A spare is named ``spare_<group>_<kind><n>``, and its group's tie net ``spare_<group>_tielo``. The kinds are
+``flop``, ``ao22``, ``xor2``, ``xnor2``, ``aoi22``, ``aoi21``, ``oai21``, ``nand2``, ``nor2``, ``and2``, ``buf``,
+``inv``, ``tiehi`` and ``tielo``. Tile groups are ``g<column><row>``, column 0 at the west (pin) edge and row 0 at
+the south. Top groups are ``spine<row>`` for tile rows 0 to 7 from the south, ``south0`` to ``south2`` from the
+west, and ``north0``. In the macro's netlist a tile's spares sit inside each tile instance.
+
+Base layers
+-----------
+
+A metal-only change keeps every base layer of the kit's layer map as it is: ``well`` (1), ``fin`` (2), ``Gate``
+(7), ``Dummy`` (8), ``GCut`` (10), ``Active`` (11), ``Nselect`` (12), ``Pselect`` (13), ``LIG`` (16), ``LISD``
+(17), ``V0`` (18), ``M1`` (19), ``SDT`` (88), ``SLVT`` (97) and ``LVT`` (98). Every cell's pins and rails are on
+M1 inside the cell, and signals route from M2 upwards, so a spare's pin is reached from M2 through V1. The first
+layer that a change may touch is therefore ``V1`` (21), and with it ``M2`` (20) and every via and metal above. M1,
+a layer of several exposures in this process, stays in the base.
+
+
 Budgets
 =======
 

@@ -188,9 +188,15 @@ proc clock_source {inst} {
 }
 
 # scan chains
+# Spare flops stay off the chains until a change uses them.
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] isSequential]} {
+      lappend spare_flops [$inst getName]
+    }
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
   } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
     fail "[$inst getName] is a flop without scan"
@@ -247,9 +253,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   puts "check_floorplan_scan: chain $chain has $length flops on clock [dict keys $clocks]"
 }
+foreach name $spare_flops {
+  if {[dict exists $visited $name]} {
+    fail "spare flop $name is on chain [dict get $visited $name]"
+    dict unset visited $name
+  }
+}
 if {[dict size $visited] != $scan_flops} {
   fail "[dict size $visited] of $scan_flops scan flops are on a chain"
 }
+puts "check_floorplan_scan: [llength $spare_flops] spare flops off the chains"
 
 # Hardened blocks face the die's vertical centre line with their pin edge.
 foreach inst [$block getInsts] {

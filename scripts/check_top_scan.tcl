@@ -155,10 +155,18 @@ foreach sync {u_reset_sync u_enable_core.u_enable_sync u_enable_core.u_req_sync
 }
 
 # scan enables
+# Spare flops have every input tied and stay off the chains.
 set scan_flops 0
+set spare_flops {}
 set wrong_enable {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] isSequential]} {
+      lappend spare_flops [$inst getName]
+    }
+    continue
+  }
   if {[string match SDFH* $master] || [string match ICG* $master]} {
     set pin SE
   } elseif {$master eq "mlsd_tile"} {
@@ -275,6 +283,9 @@ dict for {key chain} $visited {
   }
 }
 result "coverage" [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on a chain"
+set chained_spares [lmap name $spare_flops {expr {[dict exists $visited $name] ? $name : [continue]}}]
+result "spares" [expr {[llength $chained_spares] == 0}] \
+  "[llength $spare_flops] spare flops, [llength $chained_spares] of them on a chain [lrange $chained_spares 0 4]"
 
 if {$failures} {
   puts "FAIL: $failures failures in $db_file"

@@ -54,6 +54,8 @@ proc scan_stitch_chains {chain_count in_port out_port avoid_last {strip_height 4
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare flops stay off the chains, with SI tied.
+    if {[string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
   }
@@ -215,7 +217,7 @@ proc scan_restitch_by_clock {chain_count in_port out_port clock_port avoid_last}
   set flops {}
   set freed {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lappend flops $inst
     set si [$inst findITerm SI]
     set net [$si getNet]
@@ -318,7 +320,7 @@ proc scan_subtree_middle {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match spare_* [$inst getName]]} continue
       lassign [scan_inst_at $inst] inst_x inst_y
       set part [list 1 $inst_x $inst_y]
     } elseif {[string match BUF* $master] || [string match ICG* $master]} {
@@ -349,7 +351,8 @@ proc scan_walk_net {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
+      # Spare flops are sinks of the tree but stay off the chains.
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]]} {
         lappend items [list flop $inst {*}[scan_inst_at $inst]]
       }
     } elseif {[string match BUF* $master] || [string match ICG* $master]} {

@@ -36,7 +36,7 @@ tile-pdn: tile-pins
 tile-place: tile-pdn
 	$(TILE_STAGE) $(TILE_BUILD)/place.stamp $(TILE_BUILD)/place.odb \
 	  $(TILE_FLOW)/place.tcl $(TILE_FLOW)/slice_columns.tcl $(TILE_FLOW)/place_images.tcl flow/common/asap7_libraries.tcl \
-	  flow/common/scan.tcl $(TILE_BUILD)/pdn.odb $(TILE_SDC) -- $(call TILE_OPENROAD,place)
+	  flow/common/scan.tcl flow/common/spares.tcl $(TILE_BUILD)/pdn.odb $(TILE_SDC) -- $(call TILE_OPENROAD,place)
 
 TILE_CHECK = env CHECK_DB=$(2) openroad -no_init -no_splash -threads 4 -exit scripts/check_$(1).tcl
 
@@ -69,7 +69,7 @@ tile-route: tile-grt
 # the final database with the swaps applied, its netlist and reports
 tile-eco: tile-route
 	$(TILE_STAGE) $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/eco_swaps.txt \
-	  $(TILE_FLOW)/eco.tcl flow/common/asap7_libraries.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) -- \
+	  $(TILE_FLOW)/eco.tcl flow/common/eco_swaps.tcl flow/common/asap7_libraries.tcl $(TILE_BUILD)/route.odb $(TILE_SDC) -- \
 	  $(subst -threads 4,-threads 8,$(call TILE_OPENROAD,eco))
 
 tile-final: tile-eco

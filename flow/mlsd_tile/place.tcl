@@ -200,6 +200,20 @@ dict for {group region} $slice_regions {
   puts "place: $group in [llength $column_ids] columns"
 }
 
+# spare groups
+# Six by four groups over the core put every register within about 13 um of
+# one. They are fixed before global placement, so logic is placed around them.
+source flow/common/spares.tcl
+set spare_points {}
+for {set column 0} {$column < 6} {incr column} {
+  for {set row 0} {$row < 4} {incr row} {
+    lappend spare_points [list g$column$row \
+      [expr {[$core xMin] + int(($column + 0.5) * $core_width / 6)}] \
+      [expr {[$core yMin] + int(($row + 0.5) * $core_height / 4)}] clk]
+  }
+}
+spare_place_groups $spare_points
+
 # global placement
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 

@@ -21,6 +21,15 @@ foreach entry [slice_registers] {
 save_image -width 800 $reports/place_layout.png
 gui::clear_highlights -1
 
+# spare groups
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 0
+  }
+}
+save_image -width 800 $reports/place_spares.png
+gui::clear_highlights -1
+
 gui::set_heatmap Routing rebuild
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 save_image -width 800 $reports/place_congestion.png

@@ -92,7 +92,7 @@ proc group_arrivals {scene} {
       set group input
     } elseif {[string match u_output_register* $name]} {
       set group output
-    } elseif {[regexp {^u_(ahb_slave|config_regs|enable_fabric)} $name]} {
+    } elseif {[regexp {^u_(ahb_slave|config_regs|enable_fabric)} $name] || [string match spare_south*_flop1/* $name]} {
       set group fabric
     } else {
       set group core

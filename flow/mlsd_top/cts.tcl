@@ -126,8 +126,11 @@ set tap_registers [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set name [$inst getName]
-  if {![regexp {^g_row\\?\[(\d+)} $name -> row]} {
-    set row [expr {[string match u_output_register* $name] ? [lindex $rows end] : [lindex $rows 0]}]
+  if {[regexp {^spare_spine(\d+)_} $name -> row]} {
+    set row [lindex $rows $row]
+  } elseif {![regexp {^g_row\\?\[(\d+)} $name -> row]} {
+    set row [expr {[string match u_output_register* $name] || [string match spare_north* $name] \
+      ? [lindex $rows end] : [lindex $rows 0]}]
   }
   $iterm disconnect
   if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
@@ -228,7 +231,8 @@ foreach gate $gates {
 }
 foreach pin [sta::all_registers -clock_pins] {
   set name [get_full_name $pin]
-  if {[string match *u_tile/* $name] || [regexp {^u_(ahb_slave|config_regs|enable_fabric)} $name]} continue
+  if {[string match *u_tile/* $name] || [regexp {^u_(ahb_slave|config_regs|enable_fabric)} $name]
+      || [string match spare_south*_flop1/* $name]} continue
   set arrival [pin_arrival $pin ss]
   if {[dict exists $gated_pins $name]} {
     lappend gated_arrivals $arrival

@@ -57,7 +57,7 @@ top-pdn: top-pins
 
 top-place: top-pdn
 	$(TOP_STAGE) $(TOP_BUILD)/place.stamp $(TOP_BUILD)/place.odb \
-	  $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl flow/common/scan.tcl $(TOP_FLOW)/pictures.py \
+	  $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_FLOW)/pictures.py \
 	  $(TOP_BUILD)/pdn.odb $(TOP_SDC) \
 	  $(TILE_VIEWS)/mlsd_tile_ss.lib -- $(call TOP_OPENROAD,place)
 
@@ -87,7 +87,7 @@ top-route: top-grt
 # the final database with the swaps applied, its netlist and reports
 top-eco: top-route
 	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/eco_swaps.txt \
-	  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_VIEW_FILES) -- \
+	  $(TOP_FLOW)/eco.tcl flow/common/eco_swaps.tcl $(TOP_FLOW)/corners.tcl $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_VIEW_FILES) -- \
 	  $(subst -threads 4,-threads 8,$(call TOP_OPENROAD,eco))
 
 top-final: top-eco

@@ -10,7 +10,9 @@ import klayout.lay as lay
 PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 USABLE = 0.75
 # instance kinds and their colours
-KINDS = {"die": 0x808080, "tile": 0x4060a0, "logic": 0x40a040, "flop": 0xe0a000}
+KINDS = {"die": 0x808080, "tile": 0x4060a0, "logic": 0x40a040, "flop": 0xe0a000, "spare": 0xe00000}
+# spare cells are drawn this much larger, in um, so that a group shows at the picture's scale
+SPARE_GROW = 2.5
 # congestion bins: upper bound as a share of the densest gcell, and colour
 BINS = [(0.2, 0x2060c0), (0.4, 0x20a040), (0.6, 0xe0c000), (0.8, 0xe07000), (1.0, 0xe00000)]
 
@@ -53,10 +55,27 @@ def read_boxes(box_file):
 
 def layout_picture(boxes, png, dbu_per_um):
     picture = Picture(dbu_per_um)
-    layers = {kind: picture.layer(number, colour, kind in ("logic", "flop"))
+    layers = {kind: picture.layer(number, colour, kind in ("logic", "flop", "spare"))
               for number, (kind, colour) in enumerate(KINDS.items())}
     for kind, box in boxes:
         picture.box(layers[kind], *box)
+    picture.save(png)
+
+
+def spares_picture(boxes, png, dbu_per_um):
+    picture = Picture(dbu_per_um)
+    layers = {kind: picture.layer(number, KINDS[kind], kind == "spare")
+              for number, kind in enumerate(("die", "tile", "spare"))}
+    grow = int(SPARE_GROW * dbu_per_um)
+    count = 0
+    for kind, (x1, y1, x2, y2) in boxes:
+        if kind == "spare":
+            picture.box(layers[kind], x1 - grow, y1 - grow, x2 + grow, y2 + grow)
+            count += 1
+        elif kind in layers:
+            picture.box(layers[kind], x1, y1, x2, y2)
+    if count == 0:
+        sys.exit("pictures: no spare cells in the boxes")
     picture.save(png)
 
 
@@ -108,10 +127,11 @@ def congestion_picture(boxes, guide_file, png, dbu_per_um):
 
 
 def main():
-    box_file, guide_file, layout_png, congestion_png, dbu = sys.argv[1:6]
+    box_file, guide_file, layout_png, congestion_png, spares_png, dbu = sys.argv[1:7]
     boxes = list(read_boxes(box_file))
     layout_picture(boxes, layout_png, int(dbu))
     congestion_picture(boxes, guide_file, congestion_png, int(dbu))
+    spares_picture(boxes, spares_png, int(dbu))
 
 
 if __name__ == "__main__":

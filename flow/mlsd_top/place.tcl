@@ -169,6 +169,31 @@ foreach target [lsort -integer -index 1 $targets] {
 }
 puts "place: $placed spine registers placed beside their rows"
 
+# spare groups
+# One group in the spine at the middle of each tile row, three in the south
+# band 40 um apart about the spine, where its logic gathers, and one in the
+# north band, fixed before global placement. A south group's second flop is on
+# hclk, for a configuration bit.
+source flow/common/spares.tcl
+set tile_rows {}
+foreach box $tile_boxes {
+  dict set tile_rows [$box yMin] [$box yMax]
+}
+set core [$block getCoreArea]
+set spare_points {}
+set row 0
+foreach tile_y [lsort -integer [dict keys $tile_rows]] {
+  lappend spare_points [list spine$row $spine_center [expr {($tile_y + [dict get $tile_rows $tile_y]) / 2}] clk]
+  incr row
+}
+set south_y [expr {([$core yMin] + [lindex [lsort -integer [dict keys $tile_rows]] 0]) / 2}]
+set north_y [expr {([$core yMax] + [tcl::mathfunc::max {*}[dict values $tile_rows]]) / 2}]
+foreach index {0 1 2} {
+  lappend spare_points [list south$index [expr {$spine_center + ($index - 1) * [ord::microns_to_dbu 40.0]}] $south_y {clk hclk}]
+}
+lappend spare_points [list north0 $spine_center $north_y clk]
+spare_place_groups $spare_points
+
 # global placement
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 
@@ -243,6 +268,8 @@ foreach inst [$block getInsts] {
     set kind tile
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[string match SDF* [$master getName]]} {
     set kind flop
   } else {
@@ -253,4 +280,5 @@ foreach inst [$block getInsts] {
 }
 close $boxes
 exec $::env(PYTHON_EXE) flow/mlsd_top/pictures.py $report_dir/place_boxes.txt $flow_dir/place.guide \
-  $report_dir/place_layout.png $report_dir/place_congestion.png [$block getDbUnitsPerMicron] >@ stdout
+  $report_dir/place_layout.png $report_dir/place_congestion.png $report_dir/place_spares.png \
+  [$block getDbUnitsPerMicron] >@ stdout

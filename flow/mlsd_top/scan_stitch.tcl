@@ -80,7 +80,8 @@ if {$chain_count != 16} {
 # own flops by clock
 set flops [dict create clk {} hclk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  # Spare flops stay off the chains, with SI tied.
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [scan_clock_port [$inst findITerm CLK]]
