@@ -137,6 +137,11 @@ final-checks: top-gds tile-gds
 	$(call FINAL_CHECK,clock_network,,CHECK_BEFORE=$(TILE_BUILD)/route.odb CHECK_AFTER=$(TILE_BUILD)/final.odb CHECK_CLOCKS=clk)
 	$(call FINAL_CHECK,clock_network,,CHECK_BEFORE=$(TOP_BUILD)/route.odb CHECK_AFTER=$(TOP_BUILD)/final.odb CHECK_CLOCKS="clk hclk")
 
+# rehearsal of a metal-only change on a copy of the routed tile; the design stays as it is
+.PHONY: rehearsal
+rehearsal: tile-gds
+	bash eco/rehearsal/run.sh
+
 clean:
 	rm -rf build/flow_tile build/flow_top build/signoff
 

@@ -649,6 +649,20 @@ layer that a change may touch is therefore ``V1`` (21), and with it ``M2`` (20) 
 a layer of several exposures in this process, stays in the base.
 
 
+Timing ECO
+----------
+
+After detailed routing each level's ECO stage extracts the routed wires and, where setup at SS is under +3 ps,
+swaps cells to the SLVT flavour of the same cell, whose footprint and pins are the same, so the wires stand. On
+each path under the target the stage takes the cells with the largest estimated gain first (the cell's stage
+delay at SS times 17% from LVT or 34% from RVT) until the gain covers the miss. It never swaps a cell on the clock
+network, found by walking the clock from its port through buffers, inverters and clock gates to the registers,
+nor a register or a spare, since a clock cell's swap moves the arrivals that setup and hold were closed with.
+Hold at FF may not fall below its value before the ECO: a cell within 3 ps of that floor is left alone, and a
+round's swap that lands on a hold path below it is taken back. ``scripts/check_clock_network.tcl`` compares every
+clock-network cell's master and connections between the routed and the final database.
+
+
 Budgets
 =======
 

@@ -1,4 +1,4 @@
-# Functional comparison of the rehearsed metal-only change: the changed RTL against a tile netlist
+# Rehearsed metal-only change of the tile: the changed RTL against a tile netlist, and the changed layout
 include = "signoff/mlsd_tile.limits.toml"
 name = "mlsd_tile-rehearsal"
 design = "$out/mlsd_tile.json"
@@ -10,6 +10,7 @@ odb = "build/rehearsal/changed.odb"
 [files]
 synth = "build/flow_tile/synth.v"
 odb = "$odb"
+gds = "$out/changed.gds"
 
 [[mode]]
 name = "func"

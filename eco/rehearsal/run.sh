@@ -44,14 +44,17 @@ if "$PYTHON_EXE" scripts/compare_base_layers.py --base "$base/final.gds" --chang
 fi
 grep -v ' same ' "$out/moved/base_layers.txt"
 
-# changed RTL against the changed netlist (must pass) and the base netlist (must fail)
-signoff run eco/rehearsal/mlsd_tile.toml --only rtl -j 4 --out build/signoff/rehearsal_changed \
-  | tee "$out/rtl_changed.txt" | tail -3
+# changed RTL against the changed netlist (must pass) and the base netlist (must fail), and the
+# changed layout's routing, antennas and slack
+signoff run eco/rehearsal/mlsd_tile.toml --only rtl,routing,antenna,slack -j 4 --out build/signoff/rehearsal_changed \
+  | tee "$out/rtl_changed.txt" | grep -v '^        note'
+for check in rtl routing antenna slack; do
+  grep -q "^PASS  $check " "$out/rtl_changed.txt" || { echo "rehearsal: FAIL $check of the changed tile"; exit 1; }
+done
 if signoff run eco/rehearsal/mlsd_tile.toml --only rtl -D odb=$base/final.odb -j 4 \
     --out build/signoff/rehearsal_base > "$out/rtl_base.txt"; then
   echo "rehearsal: FAIL the changed RTL matched the base netlist"
   exit 1
 fi
-tail -3 "$out/rtl_base.txt"
-grep -q '^PASS  rtl' "$out/rtl_changed.txt" || { echo "rehearsal: FAIL the changed netlist does not match the changed RTL"; exit 1; }
+grep -v '^        note' "$out/rtl_base.txt"
 echo "rehearsal: done"
