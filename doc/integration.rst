@@ -267,6 +267,26 @@ longest chain takes about 51 us at 100 MHz. The chains are stitched by the layou
 ``scan_out`` low, and the top's scan check traces each of them from pin to pin on the layout (``make top-checks``).
 
 
+Spare cells
+===========
+
+Both levels carry spare cells for a change on metal alone (Salakot-MLSD Specification, Spare cells). Each group
+holds two scan flip-flops, two AO22, an XOR2, an XNOR2, an AOI22, an AOI21, an OAI21, two NAND2, two NOR2, an
+AND2, a buffer, two inverters, a TIEHI and the group's TIELO, which ties every spare input but the flip-flops'
+clocks. The flip-flops are sinks of the clock tree and sit on no scan chain.
+
+=============  ======  ===========================================================================
+Level          Groups  Names
+=============  ======  ===========================================================================
+``mlsd_tile``  24      ``spare_g<column><row>_<kind><n>``, columns 0 to 5 from the pin edge, rows 0 to 3
+                       from the south; inside each tile instance
+``mlsd_top``   12      ``spare_spine<row>_...`` (rows 0 to 7), ``spare_south<n>_...`` (0 to 2 from the
+                       west, flip-flop 1 on ``hclk``), ``spare_north0_...``
+=============  ======  ===========================================================================
+
+A change may touch V1 and every metal and via above it. Every layer up to and including M1 is a base layer. A
+change inside the tile changes the hardened tile, and so all sixteen copies.
+
 Hand-off views
 ==============
 
