@@ -17,7 +17,7 @@ mlsd_tile,wire_length_um,224667
 mlsd_top,bench_steady_from_ns,377.906
 mlsd_top,bench_steady_to_ns,484.46
 mlsd_top,bench_symbols_per_cycle,12
-mlsd_top,cell_area_um2,1791.95
+mlsd_top,cell_area_um2,1844.53
 mlsd_top,core_area_um2,161791
 mlsd_top,die_area_um2,163750
 mlsd_top,excepted_endpoints,390

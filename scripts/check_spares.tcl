@@ -179,7 +179,7 @@ set farthest 0.0
 set farthest_name ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match spare_* [$inst getName]] || [llength $middles] == 0} continue
+  if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]] || [llength $middles] == 0} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
