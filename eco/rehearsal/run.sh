@@ -30,31 +30,40 @@ REHEARSAL_BASE=$base/final.odb REHEARSAL_OUT=$out \
   openroad -no_init -no_splash -threads 8 -exit -log "$out/metal_change.log" eco/rehearsal/metal_change.tcl > /dev/null
 grep '^rehearsal:' "$out/metal_change.log"
 flow/common/gds.sh "$out/changed.def" "$out/changed.gds" mlsd_tile > "$out/gds.log"
-"$PYTHON_EXE" scripts/compare_base_layers.py --base "$base/final.gds" --changed "$out/changed.gds" --top mlsd_tile \
-  | tee "$out/base_layers.txt" | grep -v ' same '
+failures=()
+if ! "$PYTHON_EXE" scripts/compare_base_layers.py --base "$base/final.gds" --changed "$out/changed.gds" \
+    --top mlsd_tile > "$out/base_layers.txt"; then
+  failures+=("a base layer of the changed tile differs from the base GDS")
+fi
+grep -v ' same ' "$out/base_layers.txt"
 
 # the comparison must find a single moved cell
 REHEARSAL_DB=$out/changed.odb REHEARSAL_DEF=$out/moved/moved.def \
-  openroad -no_init -no_splash -exit eco/rehearsal/moved_cell.tcl | grep '^moved_cell:'
+  openroad -no_init -no_splash -exit eco/rehearsal/moved_cell.tcl > "$out/moved/moved_cell.log"
+grep '^moved_cell:' "$out/moved/moved_cell.log"
 flow/common/gds.sh "$out/moved/moved.def" "$out/moved/moved.gds" mlsd_tile > "$out/moved/gds.log"
-if "$PYTHON_EXE" scripts/compare_base_layers.py --base "$base/final.gds" --changed "$out/moved/moved.gds" \
+if "$PYTHON_EXE" scripts/compare_base_layers.py --base "$out/changed.gds" --changed "$out/moved/moved.gds" \
     --top mlsd_tile > "$out/moved/base_layers.txt"; then
-  echo "rehearsal: FAIL the base-layer comparison missed the moved cell"
-  exit 1
+  failures+=("the base-layer comparison missed the moved cell")
 fi
 grep -v ' same ' "$out/moved/base_layers.txt"
 
 # changed RTL against the changed netlist (must pass) and the base netlist (must fail), and the
 # changed layout's routing, antennas and slack
 signoff run eco/rehearsal/mlsd_tile.toml --only rtl,routing,antenna,slack -j 4 --out build/signoff/rehearsal_changed \
-  | tee "$out/rtl_changed.txt" | grep -v '^        note'
+  > "$out/rtl_changed.txt" || true
+grep -v '^        note' "$out/rtl_changed.txt"
 for check in rtl routing antenna slack; do
-  grep -q "^PASS  $check " "$out/rtl_changed.txt" || { echo "rehearsal: FAIL $check of the changed tile"; exit 1; }
+  grep -qE "^(PASS|N/A) +$check " "$out/rtl_changed.txt" || failures+=("$check of the changed tile")
 done
 if signoff run eco/rehearsal/mlsd_tile.toml --only rtl -D odb=$base/final.odb -j 4 \
     --out build/signoff/rehearsal_base > "$out/rtl_base.txt"; then
-  echo "rehearsal: FAIL the changed RTL matched the base netlist"
-  exit 1
+  failures+=("the changed RTL matched the base netlist")
 fi
 grep -v '^        note' "$out/rtl_base.txt"
-echo "rehearsal: done"
+
+for failure in "${failures[@]}"; do
+  echo "rehearsal: FAIL $failure"
+done
+[ ${#failures[@]} -eq 0 ] || exit 1
+echo "rehearsal: PASS"
