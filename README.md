@@ -60,6 +60,52 @@ release record `runs/release-1-2.rst` gives the sources of each row.
 Where the power goes in release 1.1 and what each change was worth is in `runs/power-1.rst`; the design review's
 rows P1 to P7 (`doc/design_review.rst`) review the two RTL changes from the requirements and the change.
 
+**The head of main is the release 1.3 candidate** (`runs/release-1-3.rst`), built from commit 953ed36 in
+`clean-signoff-6`. It adds spare cells to both levels for changes on metal alone and mends the ECO stage, at the
+same function, clocks, constraints of both modes, outlines and targets as release 1.2, with the bench and cases
+unchanged:
+
+- each level carries groups of 19 spare cells (two scan flip-flops, AO22, XOR2, XNOR2, AOI/OAI, NAND2, NOR2,
+  AND2, buffer, inverters and ties), 24 groups in the tile and 12 at the top, fixed before global placement
+  with their inputs tied and their outputs open (specification, Spare cells; design review E1 to E8;
+  `runs/spares-1.rst`);
+- the ECO stage swaps data-path cells by gain and leaves the clock network and FF hold alone: 4 swaps in one
+  round on the tile against release 1.2's 800 (`runs/eco-swaps-1.rst`), and `scripts/check_clock_network.tcl`
+  holds the clock network of the final database to the routed one;
+- a rehearsal of a metal-only change on a copy of the routed tile (`runs/rehearsal-1.rst`).
+
+It is not yet a release. In `clean-signoff-6` the tile has SIGNOFF PASS and every own check passed, but the top
+has SIGNOFF FAIL on its `record` check alone, besides the n-well item: the spares and their repairs moved the
+top's cell area 2.9% from the figure recorded for release 1.2. `runs/signoff.csv` now holds the new figure
+(c86d313), and the next `make signoff` from a clean checkout of the head is the release run. The rehearsal
+closed timing and routing with two spares and passed the functional comparison, but its router changed M1,
+which the specification keeps as a base layer, so a metal-only change cannot yet be routed as planned.
+
+| Release 1.2 against the release 1.3 candidate | Release 1.2 (`clean-signoff-5`) | 1.3 candidate (`clean-signoff-6`) |
+|---|---|---|
+| Spares: tile / top (cells, area, share of the level's cells) | none | 456, 58.4 um2, 1.17% / 228, 29.2 um2, 1.58% |
+| Placed cells: tile / top's own / macro | 31,411 / 11,775 / 514,351 | 31,919 / 12,161 / 522,865 |
+| Cell area: tile / top's own | 4,941.7 / 1,792.0 um2 | 5,004.4 / 1,844.5 um2 |
+| Utilization routed, taps included: tile / top's own area | 62.4% / 7.0% | 63.2% / 7.2% |
+| Power at TT: macro (clock) / tile (clock) / top's own (clock) | 151.5 (30.8, 20.3%) / 8.923 (1.728) / 8.772 (3.118) mW | 152.8 (31.3, 20.5%) / 8.984 (1.744) / 9.096 (3.421) mW |
+| Power at SS: macro (clock) / tile (clock) / top's own (clock) | 133.2 (26.5, 19.9%) / 7.875 (1.498) / 7.226 (2.516) mW | 133.1 (26.5, 19.9%) / 7.851 (1.481) / 7.504 (2.766) mW |
+| ECO swaps (by round) and SLVT share: tile; top | 800 (66, 734), 4.06%; none, 5.77% | 4 (4), 3.27%; none, 7.09% |
+| Setup at SS / hold at FF, sign-off: tile; top | +6.6 / +8.2 ps; +94.6 / +17.8 ps | +4.0 / +10.7 ps; +89.9 / +16.4 ps |
+| Flat: setup at SS / hold at FF | +12.00 / +9.81 ps | +9.97 / +13.34 ps |
+| Tile hold buffers: scan hops / input ports / functional / chain inputs | 712: 213 / 473 / 24 / 2 | 784: 220 / 528 / 33 / 3 |
+| Top's hold buffers: scan hops / input ports / functional / chain inputs | 1,085: 801 / 211 / 57 / 16 | 1,151: 781 / 211 / 143 / 16 |
+| Tile insertion at SS, flow (spread) | 321.1 to 387.3 ps (66.2 ps) | 352.0 to 404.5 ps (52.6 ps) |
+| Clock slew at TT: tile / top | 16.9 / 25.6 ps | 22.6 / 34.4 ps |
+| Static IR drop: tile / top | 0.30% / 1.27% | 0.26% / 1.42% |
+| CI / `make signoff` from an empty build folder | 16 min 13 s / 4 h 19 min | 21 min (1,258 s, 953ed36) / 4 h 34 min (top fails `record`) |
+
+The macro's power rose 1.3 mW at TT (0.85%) and fell 0.1 mW at SS, against a rise of the spares' leakage alone
+that the plan put at 0.01 mW at TT. Leakage fell (tile 0.062 against 0.066 mW at TT), since the ECO no longer
+swaps 800 cells to SLVT. The rise is in switching and clock power: the spare flip-flops must be clocked (sign-off
+rejects a register without a clock, design review E7), about 0.02 mW a tile, and the rest comes with the new
+placement and tree of both levels, which was not traced further. The tile's insertion is about 20 ps longer at
+SS because the ECO no longer speeds up clock buffers.
+
 **Release 1.1** is commit 96ce457 (`runs/release-1-1.rst`), with the same single open item. It recovered area from
 release 1.0: the tile is mapped with one delay-driven ABC pass that neither buffers nor sizes, its output buffer
 columns are spread over the output pins, both outlines are smaller (tile 16.8%, top 16.7%), and the top is clocked
@@ -67,8 +113,6 @@ by its own trunk up the spine. It takes 169.4 mW at TT, and still builds from it
 
 **Release 1.0** is commit bf98a08 (`runs/release-1.rst`), with the same single open item, and still builds from
 its own commit.
-
-**The head of main** is release 1.2 with records and documents added after it; it builds the same design.
 
 ## RTL freeze and outlines
 
@@ -142,12 +186,22 @@ Open, each in `signoff/pending` with its figure and cause:
 - two control mutants of the top's draw (the table's write enable) that no sequence at the top's ports can
   show, answered by the tile-level bench and argued in the design review (V1).
 
-Weaknesses found and not yet mended (`runs/release-1-2.rst`):
+Open in the release 1.3 candidate (head), besides those two:
 
-- The tile's ECO stage swaps to SLVT every cell on a failing path's pins, and those pins include the launch
-  clock's tree: 34 of release 1.2's 800 swaps are clock buffers. That moves the clock arrivals of many registers,
-  which is why the swaps went from 66 in the first round to 734 in the second, and it costs hold margin (+11.4
-  ps at FF before the ECO, +8.2 ps after it, in the flow's extraction).
+- the top's `record` check in `clean-signoff-6` (cell area 1,844.5 um2 against 1,792.0 recorded, 2.9%), renewed
+  in `runs/signoff.csv` and to be closed by the next `make signoff` from a clean checkout;
+- the rehearsal's base layers: its router changed M1 patches far from the change (`runs/rehearsal-1.rst`), so the
+  next rehearsal must hold every unchanged net and route only the changed ones.
+
+Weaknesses found and not yet mended:
+
+- The tile's input budget gives every input a minimum delay of 0 ps, so the tile pads each input to hold on its
+  own: flat, each tile input holds 43 to 63 ps more at FF than the tile alone finds, and the tile carries 466 to
+  528 hold buffers behind its inputs (`runs/input-hold-1.rst`). Recorded only.
+- In the 1.3 candidate the top's functional hold buffers rose from 57 to 143 and its clock slew at TT from 25.6
+  to 34.4 ps (limit 60 ps); neither was traced.
+- Release 1.2's tile ECO swapped 34 clock buffers to SLVT among its 800 swaps (`runs/eco-swaps-1.rst`); the
+  candidate's ECO stage no longer does, and release 1.2 keeps it.
 - The tile's insertion grew by about 50 ps with the parent clock gates, at the same spread; the clock tree
   lever of the power review (skew target, leaf fanout, buffer sizes) was not tried.
 - Power is measured on tile 0, which every beat passes, so the spine's saving in the northern tiles is not in
