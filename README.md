@@ -191,7 +191,8 @@ Open in the release 1.3 candidate (head), besides those two:
 - the top's `record` check in `clean-signoff-6` (cell area 1,844.5 um2 against 1,792.0 recorded, 2.9%), renewed
   in `runs/signoff.csv` and to be closed by the next `make signoff` from a clean checkout;
 - the rehearsal's base layers: its router changed M1 patches far from the change (`runs/rehearsal-1.rst`), so the
-  next rehearsal must hold every unchanged net and route only the changed ones.
+  next rehearsal must hold every unchanged net and route only the changed ones (row `rehearsal_base_layers` in
+  `signoff/pending`).
 
 Weaknesses found and not yet mended:
 
