@@ -57,8 +57,8 @@ CI                                           16 min 13 s                        
 
 The SLVT shares count the spares' SLVT gates (1.3 points in the tile, 1.7 at the top). The power rose 0.85% at
 TT and fell 0.1% at SS, while leakage fell; the spare flip-flops' clock and the new placement and trees carry the
-rise (``runs/clean-signoff-6.rst``). The tile's insertion is longer because the ECO no longer swaps clock
-buffers to SLVT.
+rise (``runs/clean-signoff-6.rst``). The tile's insertion is longer, most likely because the ECO no longer
+swaps 34 clock buffers to SLVT as release 1.2's did (not traced buffer by buffer).
 
 Open
 ----

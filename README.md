@@ -67,7 +67,8 @@ unchanged:
 
 - each level carries groups of 19 spare cells (two scan flip-flops, AO22, XOR2, XNOR2, AOI/OAI, NAND2, NOR2,
   AND2, buffer, inverters and ties), 24 groups in the tile and 12 at the top, fixed before global placement
-  with their inputs tied and their outputs open (specification, Spare cells; design review E1 to E8;
+  with their inputs tied but the flip-flops' clocks, and their outputs open (specification, Spare cells; design
+  review E1 to E8;
   `runs/spares-1.rst`);
 - the ECO stage swaps data-path cells by gain and leaves the clock network and FF hold alone: 4 swaps in one
   round on the tile against release 1.2's 800 (`runs/eco-swaps-1.rst`), and `scripts/check_clock_network.tcl`
@@ -104,7 +105,8 @@ that the plan put at 0.01 mW at TT. Leakage fell (tile 0.062 against 0.066 mW at
 swaps 800 cells to SLVT. The rise is in switching and clock power: the spare flip-flops must be clocked (sign-off
 rejects a register without a clock, design review E7), about 0.02 mW a tile, and the rest comes with the new
 placement and tree of both levels, which was not traced further. The tile's insertion is about 20 ps longer at
-SS because the ECO no longer speeds up clock buffers.
+SS, most likely because the ECO no longer speeds up 34 clock buffers as release 1.2's did (not traced buffer by
+buffer).
 
 **Release 1.1** is commit 96ce457 (`runs/release-1-1.rst`), with the same single open item. It recovered area from
 release 1.0: the tile is mapped with one delay-driven ABC pass that neither buffers nor sizes, its output buffer
