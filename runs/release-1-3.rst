@@ -22,6 +22,14 @@ What changed
   seen to fail on a planted fault (``runs/clean-signoff-6.rst``).
 - A rehearsal of a metal-only change, not part of the design (``eco/rehearsal``, ``runs/rehearsal-1.rst``).
 
+.. image:: images/release-1-3-top-spares.png
+   :width: 160
+
+The top's spare groups (red, drawn 2.5 um larger than the cells) beside its sixteen tiles: one in the spine at
+each tile row, three in the south band and one in the north band. The tile's groups are pictured in
+``runs/spares-1.rst``; the routed layouts are ``images/release-1-3-tile-layout.png`` and
+``images/release-1-3-top-layout.png``.
+
 Before and after
 ----------------
 
