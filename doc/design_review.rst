@@ -473,12 +473,16 @@ were checked against the kit's Liberty and the tile's release 1.2 figures. The f
        A gate held closed ahead of them would stop the clock in the timer too, so it was not taken.
      - Sign-off's constrained and clocks checks at both levels; ``scripts/check_spares.tcl``.
    * - E8
-     - A metal-only change may not touch M1, but the detailed router can add M1 pieces for pin access. A
-       change routed with them would alter a base layer.
-     - Minor
-     - The rehearsal's route keeps to M2 and up, and the comparison of the base layers, M1 included, shows
-       whether any M1 moved.
-     - The rehearsal's base-layer comparison.
+     - A metal-only change may not touch M1, but every V1 via draws an M1 enclosure, which the router places
+       at pin ends and beside pins. The first rehearsal, routed by the detailed router on the routed tile,
+       rewired 911 nets and changed M1 far from the change (0.18 um2); holding the other nets alone still
+       moved the changed nets' vias and left 0.0025 um2 of M1 changed at their pins.
+     - Serious
+     - The specification's Routing a change: every base V1 via stays where it is and follows its pin to the
+       new net, an open pin gets a via with its enclosure inside the pin, every other net is held, and the
+       changed nets are routed on M2 and up between the vias. The second rehearsal keeps every base layer,
+       M1 included.
+     - The rehearsal's base-layer and held-layout comparisons, each seen to fail on a moved cell.
 
 Verification findings
 =====================

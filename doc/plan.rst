@@ -648,6 +648,28 @@ M1 inside the cell, and signals route from M2 upwards, so a spare's pin is reach
 layer that a change may touch is therefore ``V1`` (21), and with it ``M2`` (20) and every via and metal above. M1,
 a layer of several exposures in this process, stays in the base.
 
+Routing a change
+----------------
+
+Every V1 via of this kit draws an M1 enclosure of 18 x 22 nm, and the router lands vias at pin ends and beside
+pins, where the enclosure adds M1 of its own. A change routed by the flow's detailed router on the routed
+database reruns that router over the whole level and moves such enclosures far from the change, so it alters
+M1. A change is therefore routed in three steps (``eco/rehearsal``):
+
+1. On a copy of the routed database, the change reconnects pins only. Every V1 via of the base stays where it
+   is, and a pin that moves to another net takes its via with it. A pin that had none, an open spare output,
+   gets one on a vertical strip of its M1, at an M2 track, with the enclosure inside the strip and clear of
+   every V1 via and M2 shape near it.
+2. In a scratch session read from the DEF, every net that the change does not touch becomes a special net with
+   its wires, vias and patches as special shapes, which the routers leave alone. Each changed net's M1 pins
+   become block pins on the M2 enclosures of their vias, with the M2 patch that the layer's minimum area asks
+   for, and only the changed nets are routed, on M2 and up. The router keeps the kit's convex-corner spacing
+   between its own wires but not against held shapes, so each held corner near the change carries a small
+   obstruction that its plain spacing then keeps clear.
+3. The changed nets' wiring, with their vias, is spliced into the changed DEF. Every cell, block pin, supply
+   and unchanged net stays as it was, entry for entry, and the base layers of the changed GDS equal the
+   base's.
+
 
 Timing ECO
 ----------

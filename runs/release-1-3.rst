@@ -20,7 +20,9 @@ What changed
 - Own checks in ``make signoff``: ``scripts/check_spares.tcl`` (spares as placed, tied, clocked and supplied)
   and ``scripts/check_clock_network.tcl`` (the clock network's masters and connections through the ECO), each
   seen to fail on a planted fault (``runs/clean-signoff-6.rst``).
-- A rehearsal of a metal-only change, not part of the design (``eco/rehearsal``, ``runs/rehearsal-1.rst``).
+- A rehearsal of a metal-only change, not part of the design (``eco/rehearsal``, ``make rehearsal``). The first
+  (``runs/rehearsal-1.rst``) changed M1 far from the change; the second (``runs/rehearsal-2.rst``) holds every
+  other net, keeps every V1 via, routes the changed nets on M2 and up, and leaves every base layer as it was.
 
 .. image:: images/release-1-3-top-spares.png
    :width: 160
@@ -73,11 +75,10 @@ Open
 
 - The top's ``record`` check in ``clean-signoff-6`` (cell area 2.9% over release 1.2's figure); the figure is
   renewed in ``runs/signoff.csv`` (c86d313), and the next clean run closes it or shows otherwise.
-- The rehearsal's base layers: the router changed M1 far from the change. The next rehearsal holds every
-  unchanged net and routes the changed nets alone (``runs/rehearsal-1.rst``).
 - The n-well item of the top's ``lvs``, a fault of the command, as in every release, tried again with signoff
   1.6d and unchanged (2,096 wells).
 - The two control mutants of the table's write enable (design review V1).
 
-Noticed and not traced: the top's functional hold buffers (57 to 143) and its clock slew at TT (25.6 to 34.4 ps,
-limit 60 ps).
+Noticed: the top's functional hold buffers rose from 57 to 143, all on the ``out_data`` outputs of row 0's east
+tile ahead of the gates that take both tiles of the row (release 1.2's 48 sat on the west tile's), and its clock
+slew at TT from 25.6 to 34.4 ps (limit 60 ps). Why the padding moved, and the slew, were not traced.

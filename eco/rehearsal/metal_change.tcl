@@ -1,15 +1,19 @@
-# Metal-only change on a copy of the routed tile: the reliability of Gray bit 0 of soft
-# symbol 0 saturates at 6, built from one NAND2 and one AND2 of the nearest spare group.
-# No cell is placed, moved, sized or removed; only nets and wires change.
+# Metal-only change on a copy of the routed tile, first step: the reliability of Gray bit 0
+# of soft symbol 0 saturates at 6, built from one NAND2 and one AND2 of the nearest spare
+# group. Only connections change here: no cell is placed, moved, sized or removed.
+#
+# M1 is a base layer (Salakot-MLSD Specification, Base layers), and every V1 via draws an M1
+# enclosure, so the change keeps every V1 via of the base where it is: a pin that moves to
+# another net takes its via with it. A pin that had no via (an open spare output) gets one
+# whose M1 enclosure lies inside the pin. This step lists those via points as the changed
+# nets' targets, and the changed nets lose their wires above them; route_held.tcl routes the
+# changed nets on M2 and up between the targets, with every other net held as it is.
 
 set base $::env(REHEARSAL_BASE)
 set out $::env(REHEARSAL_OUT)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
 file mkdir $out
 
 read_db $base
-source flow/common/asap7_libraries.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -94,16 +98,102 @@ foreach cell [list $nand $and] {
     [distance_um $cell $flop0] [$flop0 getName]]
 }
 
-# placement before the change, to show that no cell moves
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# pins of an instance terminal on one layer, in the block's coordinates
+proc pin_rects {iterm layer} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set bbox [$inst getBBox]
+  set lx [$bbox xMin]
+  set ly [$bbox yMin]
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      switch [$inst getOrient] {
+        R0 {lappend rects [list [expr {$lx + $x1}] [expr {$ly + $y1}] [expr {$lx + $x2}] [expr {$ly + $y2}]]}
+        MX {lappend rects [list [expr {$lx + $x1}] [expr {$ly + $height - $y2}] [expr {$lx + $x2}] [expr {$ly + $height - $y1}]]}
+        MY {lappend rects [list [expr {$lx + $width - $x2}] [expr {$ly + $y1}] [expr {$lx + $width - $x1}] [expr {$ly + $y2}]]}
+        R180 {lappend rects [list [expr {$lx + $width - $x2}] [expr {$ly + $height - $y2}] [expr {$lx + $width - $x1}] [expr {$ly + $height - $y1}]]}
+        default {error "rehearsal: [$inst getName] has orientation [$inst getOrient]"}
+      }
+    }
+  }
+  return $rects
+}
+
+proc touches {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# VIA12 centres and M2 shapes of a wire
+proc wire_shapes {wire} {
+  set vias {}
+  set m2 {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via ne "NULL" && [$via getName] eq "VIA12"} {
+          lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          lappend m2 $rect
+        } elseif {$via ne "NULL" && [$via getName] eq "VIA23"} {
+          lappend m2 $rect
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+        lappend m2 $rect
+      }
+    }
+  }
+  return [list $vias $m2]
+}
+
+# VIA12 geometry: M1 enclosure 18 x 22 nm, cut and M2 enclosure 28 x 18 nm about the centre
+proc via_m1 {x y} {
+  return [list [expr {$x - 9}] [expr {$y - 11}] [expr {$x + 9}] [expr {$y + 11}]]
+}
+proc via_m2 {x y} {
+  return [list [expr {$x - 14}] [expr {$y - 9}] [expr {$x + 14}] [expr {$y + 9}]]
+}
+
+# base vias of every pin on the nets that change
+set changed [list $value0 $value1 $value2 $tie]
+set pin_vias [dict create]
+foreach net $changed {
+  lassign [wire_shapes [$net getWire]] vias m2
+  foreach via $vias {
+    set owners 0
+    foreach iterm [$net getITerms] {
+      foreach rect [pin_rects $iterm M1] {
+        if {[touches [via_m1 {*}$via] $rect]} {
+          dict lappend pin_vias [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $via
+          incr owners
+          break
+        }
+      }
+    }
+    if {$owners != 1} {
+      error "rehearsal: the via at $via of [$net getName] lands on $owners pins"
+    }
+  }
 }
 
 # rewiring
 # bit 0 takes value0 & !(value1 & value2)
-set_routing_layers -signal M2-M6 -clock M4-M6
-global_route -start_incremental
 foreach object [list $nand $and $tie] {
   $object setDoNotTouch 0
 }
@@ -120,68 +210,119 @@ foreach {cell pin net} [list $nand A $value1 $nand B $value2 $nand Y $low_bits $
 foreach object [list $nand $and $tie] {
   $object setDoNotTouch 1
 }
-set changed [list $value0 $value1 $value2 $tie $saturated $low_bits]
+lappend changed $saturated $low_bits
+
+# shapes near the spare group that a new via must keep clear of: every V1 via and M2
+# shape of the nets that stay, the kept vias, and the cells' own M2
+set window [list [expr {[[$nand getBBox] xMin] - 5 * $dbu}] [expr {[[$nand getBBox] yMin] - 5 * $dbu}] \
+  [expr {[[$and getBBox] xMax] + 5 * $dbu}] [expr {[[$and getBBox] yMax] + 5 * $dbu}]]
+set near_vias {}
+set near_m2 {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact $changed $net] >= 0 || [$net getWire] eq "NULL"} continue
+  lassign [wire_shapes [$net getWire]] vias m2
+  foreach via $vias {
+    if {[touches $window [via_m2 {*}$via]]} {
+      lappend near_vias $via
+    }
+  }
+  foreach shape $m2 {
+    if {[touches $window $shape]} {
+      lappend near_m2 $shape
+    }
+  }
+}
+dict for {pin vias} $pin_vias {
+  foreach via $vias {
+    lappend near_vias $via
+    lappend near_m2 [via_m2 {*}$via]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![touches $window [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]]} continue
+  foreach iterm [$inst getITerms] {
+    lappend near_m2 {*}[pin_rects $iterm M2]
+  }
+}
+
+# a via inside an open pin: on a vertical M1 strip of the pin, at an M2 track, with its M1
+# enclosure inside the strip, and with an M2 patch to one side for the layer's minimum
+# area (as the router draws them), 18 nm of V1 spacing and M2 spacing to every near shape
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc new_via {iterm} {
+  upvar near_vias near_vias near_m2 near_m2 row_height row_height
+  foreach rect [pin_rects $iterm M1] {
+    lassign $rect x1 y1 x2 y2
+    if {$x2 - $x1 != 18} continue
+    set x [expr {($x1 + $x2) / 2}]
+    for {set row [expr {$y1 / $row_height}]} {$row * $row_height <= $y2} {incr row} {
+      foreach offset {45 81 117 153 189 225} {
+        set y [expr {$row * $row_height + $offset}]
+        if {$y - 11 < $y1 || $y + 11 > $y2} continue
+        set clear 1
+        foreach via $near_vias {
+          lassign $via vx vy
+          if {abs($vx - $x) < 36 && abs($vy - $y) < 36} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        foreach patch {{-23 -9 0 9} {0 -9 23 9}} {
+          lassign $patch dx1 dy1 dx2 dy2
+          set keep_out [list [expr {$x + min($dx1, -14) - 18}] [expr {$y - 27}] \
+            [expr {$x + max($dx2, 14) + 18}] [expr {$y + 27}]]
+          set patch_clear 1
+          foreach shape $near_m2 {
+            if {[touches $keep_out $shape]} {
+              set patch_clear 0
+              break
+            }
+          }
+          if {$patch_clear} {
+            return [list $x $y {*}$patch]
+          }
+        }
+      }
+    }
+  }
+  error "rehearsal: no clear via point on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# targets of the changed nets: the kept vias, a new via on an open pin, or an M2 pin itself
+set targets_file [open $out/targets.txt w]
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[llength [pin_rects $iterm M2]] > 0} {
+      puts $targets_file [join [list [$net getName] $pin pin] "\t"]
+    } elseif {[dict exists $pin_vias $pin]} {
+      foreach via [dict get $pin_vias $pin] {
+        puts $targets_file [join [list [$net getName] $pin kept {*}$via] "\t"]
+      }
+    } else {
+      set via [new_via $iterm]
+      lassign $via x y dx1 dy1 dx2 dy2
+      lappend near_vias [list $x $y]
+      lappend near_m2 [via_m2 $x $y] [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      puts $targets_file [join [list [$net getName] $pin new {*}$via] "\t"]
+      puts "rehearsal: new via on $pin at $x $y, M2 patch $dx1 $dy1 $dx2 $dy2"
+    }
+  }
+}
+close $targets_file
+
+# The changed nets lose their wires and are listed for the router.
+set names_file [open $out/changed_nets.txt w]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  puts $names_file [$net getName]
+  puts "rehearsal: changed net [$net getName] ([llength [$net getITerms]] pins)"
 }
-global_route -end_incremental
-detailed_route -output_drc $out/route_drc.rpt -verbose 0
-set markers 0
-if {[file exists $out/route_drc.rpt]} {
-  set drc_file [open $out/route_drc.rpt]
-  foreach line [split [read $drc_file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $drc_file
-}
-puts "rehearsal: $markers router markers after the change"
-
-# no cell placed, moved, sized or removed
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    puts "rehearsal: [$inst getName] is new"
-    incr moved
-  } elseif {[dict get $placed $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    puts "rehearsal: [$inst getName] moved or changed"
-    incr moved
-  }
-}
-if {[llength [$block getInsts]] != [dict size $placed]} {
-  incr moved
-}
-puts "rehearsal: $moved cells placed, moved, sized or removed"
-
-write_db $out/changed.odb
-write_def $out/changed.def
-write_verilog $out/changed.v
-
-# timing of the changed tile at SS and FF in functional mode
-set ::clock_tree_built 1
-read_sdc constraints/mlsd_tile.func.sdc
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/changed.spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $out/changed.spef
-}
-set_propagated_clock [all_clocks]
-foreach scene {ss ff} {
-  set corner [sta::find_scene $scene]
-  puts [format "rehearsal: %s setup WNS %.1f ps, hold WNS %.1f ps" $scene \
-    [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
-}
-report_checks -path_delay max -scenes ss -through [get_pins [$and getName]/Y] -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 > $out/changed_setup.rpt
-report_checks -path_delay min -scenes ff -through [get_pins [$and getName]/Y] -format full_clock_expanded \
-  -digits 1 > $out/changed_hold.rpt
-foreach {label path_delay scene} {setup max ss hold min ff} {
-  set path_end [lindex [find_timing_paths -path_delay $path_delay -scenes $scene -through [get_pins [$and getName]/Y]] 0]
-  puts [format "rehearsal: %s slack through the change %.1f ps at %s" $label [expr {[$path_end slack] * 1e12}] $scene]
-}
+close $names_file
+set and_file [open $out/changed_cell.txt w]
+puts $and_file [$and getName]
+close $and_file
+write_def $out/unrouted.def

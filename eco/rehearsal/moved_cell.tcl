@@ -1,5 +1,5 @@
-# A bad input for the base-layer comparison: the changed tile with one logic cell
-# moved by two sites
+# A bad input for the held-layout and base-layer comparisons: the changed tile with one
+# cell moved by two sites, written beside the same tile unmoved
 
 read_db $::env(REHEARSAL_DB)
 set block [ord::get_db_block]
@@ -7,6 +7,7 @@ set inst [$block findInst spare_g00_inv0]
 if {$inst eq "NULL"} {
   error "moved_cell: spare_g00_inv0 is missing"
 }
+write_def [file dirname $::env(REHEARSAL_DEF)]/unmoved.def
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 lassign [$inst getLocation] x y
 $inst setPlacementStatus PLACED

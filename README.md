@@ -73,14 +73,17 @@ unchanged:
 - the ECO stage swaps data-path cells by gain and leaves the clock network and FF hold alone: 4 swaps in one
   round on the tile against release 1.2's 800 (`runs/eco-swaps-1.rst`), and `scripts/check_clock_network.tcl`
   holds the clock network of the final database to the routed one;
-- a rehearsal of a metal-only change on a copy of the routed tile (`runs/rehearsal-1.rst`).
+- a rehearsal of a metal-only change on a copy of the routed tile (`make rehearsal`, `runs/rehearsal-2.rst`):
+  two spares 15 um from the logic take the change, every unchanged net is held, the changed nets are routed on
+  M2 and up between their kept V1 vias, and every base layer of the changed GDS, M1 included, equals the base's
+  (specification, Routing a change).
 
 It is not yet a release. In `clean-signoff-6` the tile has SIGNOFF PASS and every own check passed, but the top
 has SIGNOFF FAIL on its `record` check alone, besides the n-well item: the spares and their repairs moved the
 top's cell area 2.9% from the figure recorded for release 1.2. `runs/signoff.csv` now holds the new figure
-(c86d313), and the next `make signoff` from a clean checkout of the head is the release run. The rehearsal
-closed timing and routing with two spares and passed the functional comparison, but its router changed M1,
-which the specification keeps as a base layer, so a metal-only change cannot yet be routed as planned.
+(c86d313), and the next `make signoff` from a clean checkout of the head is the release run. The first
+rehearsal (`runs/rehearsal-1.rst`) let the detailed router rerun over the whole tile, which changed M1 far from
+the change; the second holds every other net and keeps every V1 via, and passes.
 
 | Release 1.2 against the release 1.3 candidate | Release 1.2 (`clean-signoff-5`) | 1.3 candidate (`clean-signoff-6`) |
 |---|---|---|
@@ -191,10 +194,7 @@ Open, each in `signoff/pending` with its figure and cause:
 Open in the release 1.3 candidate (head), besides those two:
 
 - the top's `record` check in `clean-signoff-6` (cell area 1,844.5 um2 against 1,792.0 recorded, 2.9%), renewed
-  in `runs/signoff.csv` and to be closed by the next `make signoff` from a clean checkout;
-- the rehearsal's base layers: its router changed M1 patches far from the change (`runs/rehearsal-1.rst`), so the
-  next rehearsal must hold every unchanged net and route only the changed ones (row `rehearsal_base_layers` in
-  `signoff/pending`).
+  in `runs/signoff.csv` and to be closed by the next `make signoff` from a clean checkout.
 
 Weaknesses found and not yet mended:
 
@@ -202,7 +202,9 @@ Weaknesses found and not yet mended:
   own: flat, each tile input holds 43 to 63 ps more at FF than the tile alone finds, and the tile carries 466 to
   528 hold buffers behind its inputs (`runs/input-hold-1.rst`). Recorded only.
 - In the 1.3 candidate the top's functional hold buffers rose from 57 to 143 and its clock slew at TT from 25.6
-  to 34.4 ps (limit 60 ps); neither was traced.
+  to 34.4 ps (limit 60 ps). All 143 sit on the `out_data` outputs of row 0's east tile, ahead of the top's gates
+  that take both tiles of the row; release 1.2's 48 sat on the west tile's. Why the tree moved the padding from
+  one tile to the other, and the slew, were not traced.
 - Release 1.2's tile ECO swapped 34 clock buffers to SLVT among its 800 swaps (`runs/eco-swaps-1.rst`); the
   candidate's ECO stage no longer does, and release 1.2 keeps it.
 - The tile's insertion grew by about 50 ps with the parent clock gates, at the same spread; the clock tree
