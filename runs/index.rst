@@ -65,6 +65,8 @@ input-hold-1       both        flat hold, FF      n/a        n/a        +69.3 FF
 clean-signoff-6    both        make signoff       +4.0       0          +10.7 FF    n/a        0     31,919 / 12,161  5,004.4 / 1,844.5  8,366 / 163,750
 rehearsal-1        mlsd_tile   metal-only change  +3.9       0          +10.6 FF    n/a        0     n/a              n/a                n/a
 rehearsal-2        mlsd_tile   metal-only change  +4.0       0          +10.7 FF    n/a        0     n/a              n/a                n/a
+clean-signoff-7    both        make signoff       +4.0       0          +10.7 FF    n/a        0     31,919 / 12,161  5,004.4 / 1,844.5  8,366 / 163,750
+handoff-4          both        views              n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 release-1-3        both        release record     +4.0       0          +10.7 FF    n/a        0     31,919 / 12,161  5,004.4 / 1,844.5  8,366 / 163,750
 =================  ==========  =================  =========  =========  ==========  =========  ====  ===============  =================  ================
 
@@ -87,6 +89,7 @@ Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``t
 ``clean-signoff-4.rst``, ``tile-stitch-1.rst``, ``power-1.rst``, ``flat-shift-1.rst``, ``hrdata-trace-1.rst``,
 ``glitch-1.rst``, ``tile-gates-1.rst``, ``top-spine-1.rst``, ``signoff-record-1.rst``,
 ``clean-signoff-5.rst``, ``handoff-3.rst``, ``release-1-2.rst``, ``eco-swaps-1.rst``, ``spares-1.rst``,
-``input-hold-1.rst``, ``clean-signoff-6.rst``, ``rehearsal-1.rst``, ``release-1-3.rst``, ``rehearsal-2.rst``.
+``input-hold-1.rst``, ``clean-signoff-6.rst``, ``rehearsal-1.rst``, ``release-1-3.rst``, ``rehearsal-2.rst``,
+``clean-signoff-7.rst``, ``handoff-4.rst``.
 The DRC column counts the router's markers; the decks' own DRC is in the
 sign-off records.

@@ -1,12 +1,15 @@
-Release 1.3 candidate
-=====================
+Release 1.3
+===========
 
-Release 1.3 puts spare cells into both levels, so that a change after tape-out can be made on metal alone, and
-mends the ECO stage so that it leaves the clock network alone, at release 1.2's function, clocks, constraints of
-both modes, outlines and targets. The bench and the cases are unchanged. This record compares the candidate
-built from 953ed36 (``clean-signoff-6``) with release 1.2 (cd25c13, ``clean-signoff-5``). The candidate is not
-declared a release yet: its top failed the record check on its cell area (see below), and the release run is
-the next ``make signoff`` from a clean checkout of the head, which holds the renewed figure.
+Release 1.3 is commit 1186038. It puts spare cells into both levels, so that a change after tape-out can be made
+on metal alone, and mends the ECO stage so that it leaves the clock network alone, at release 1.2's function,
+clocks, constraints of both modes, outlines and targets. The bench and the cases are unchanged. ``make signoff``
+from a clean checkout of that commit, with an empty build folder and left untouched while it ran, gave SIGNOFF
+PASS at the tile and SIGNOFF OPEN at the top on the command's n-well item alone, and every own check passed
+(``clean-signoff-7``); ``make handoff`` then wrote the views of that build and read each back (``handoff-4``).
+That run rebuilt the final databases of ``clean-signoff-6`` (953ed36) exactly, the same final DEF at both levels,
+since no stage of the flow changed between the two commits; this record compares those databases, with the
+figures of ``clean-signoff-6`` and the runs on its build, against release 1.2 (cd25c13, ``clean-signoff-5``).
 
 What changed
 ------------
@@ -36,7 +39,7 @@ Before and after
 ----------------
 
 ===========================================  ==================================  ==================================
-Figure                                       Release 1.2 (``clean-signoff-5``)   1.3 candidate (``clean-signoff-6``)
+Figure                                       Release 1.2 (``clean-signoff-5``)   Release 1.3 (``clean-signoff-6``)
 ===========================================  ==================================  ==================================
 Spares, tile                                 none                                456 cells, 58.4 um2, 1.17%
 Spares, top                                  none                                228 cells, 29.2 um2, 1.58%
@@ -61,8 +64,8 @@ Tile insertion at SS, flow (spread)          321.1 to 387.3 ps (66.2)           
 Macro insertion, model, SS / FF              599.7 to 689.5 / 404.7 to 455.9 ps  621.96 to 723.25 / 408.47 to 470.91 ps
 Clock slew at TT: tile / top                 16.9 / 25.6 ps                      22.6 / 34.4 ps
 Static IR drop: tile / top                   0.30% / 1.27%                       0.26% / 1.42%
-CI                                           16 min 13 s                         21 min (953ed36, beside runs)
-``make signoff``                             4 h 19 min                          4 h 34 min, FAIL on the top's record
+CI                                           16 min 13 s                         19 min 59 s (11d1ad7, beside runs)
+``make signoff``                             4 h 19 min                          5 h 17 min (``clean-signoff-7``)
 ===========================================  ==================================  ==================================
 
 The SLVT shares count the spares' SLVT gates (1.3 points in the tile, 1.7 at the top). The power rose 0.85% at
@@ -73,11 +76,13 @@ swaps 34 clock buffers to SLVT as release 1.2's did (not traced buffer by buffer
 Open
 ----
 
-- The top's ``record`` check in ``clean-signoff-6`` (cell area 2.9% over release 1.2's figure); the figure is
-  renewed in ``runs/signoff.csv`` (c86d313), and the next clean run closes it or shows otherwise.
-- The n-well item of the top's ``lvs``, a fault of the command, as in every release, tried again with signoff
-  1.6d and unchanged (2,096 wells).
+- The n-well item of the top's ``lvs``, a fault of the command, as in every release, tried again in
+  ``clean-signoff-7`` with signoff 1.6d and unchanged (2,096 wells).
 - The two control mutants of the table's write enable (design review V1).
+
+The top's ``record`` check, which failed in ``clean-signoff-6`` on the cell area renewed since, passes in
+``clean-signoff-7``. The rehearsal of a metal-only change passes on a copy of the release's routed tile
+(``runs/rehearsal-2.rst``; its tile is the same DEF).
 
 Noticed: the top's functional hold buffers rose from 57 to 143, all on the ``out_data`` outputs of row 0's east
 tile ahead of the gates that take both tiles of the row (release 1.2's 48 sat on the west tile's), and its clock

@@ -14,13 +14,66 @@ The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
-**Release 1.2** is commit cd25c13 (`runs/release-1-2.rst`). **The design is not signed off**: the tile has
+**Release 1.3** is commit 1186038 (`runs/release-1-3.rst`). **The design is not signed off**: the tile has
 SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
 n-wells inside the sixteen tiles as untapped although every one holds taps (`runs/wells-1.rst`,
 `runs/wells-3.rst`). That row stands in `signoff/pending` as a fault of the command, the project's own well check
-stands in for it, and `signoff run --release` on the top fails on it alone. Release 1.2 takes power back from
-release 1.1 at the same function, depth, clocks, constraints of both modes, outlines and targets, with the bench
-and cases of release 1.1 unchanged:
+stands in for it, and `signoff run --release` on the top fails on it alone. Release 1.3 adds spare cells to both
+levels for changes on metal alone and mends the ECO stage, at release 1.2's function, clocks, constraints of
+both modes, outlines and targets, with the bench and cases unchanged:
+
+- each level carries groups of 19 spare cells (two scan flip-flops, AO22, XOR2, XNOR2, AOI/OAI, NAND2, NOR2,
+  AND2, buffer, inverters and ties), 24 groups in the tile and 12 at the top, fixed before global placement
+  with their inputs tied but the flip-flops' clocks, and their outputs open (specification, Spare cells; design
+  review E1 to E8;
+  `runs/spares-1.rst`);
+- the ECO stage swaps data-path cells by gain and leaves the clock network and FF hold alone: 4 swaps in one
+  round on the tile against release 1.2's 800 (`runs/eco-swaps-1.rst`), and `scripts/check_clock_network.tcl`
+  holds the clock network of the final database to the routed one;
+- a rehearsal of a metal-only change on a copy of the routed tile (`make rehearsal`, `runs/rehearsal-2.rst`):
+  two spares 15 um from the logic take the change, every unchanged net is held, the changed nets are routed on
+  M2 and up between their kept V1 vias, and every base layer of the changed GDS, M1 included, equals the base's
+  (specification, Routing a change).
+
+From a clean checkout of 1186038, left untouched while it ran, `make signoff` rebuilt both levels from an
+empty build folder in 5 h 17 min and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the top on that item
+alone, and every own check passed, flat timing of the top with its sixteen tiles included
+(`runs/clean-signoff-7.rst`). It rebuilt the final databases of `clean-signoff-6` (953ed36) exactly (the same
+final DEF at both levels), so the figures of that run and of the runs made on its databases hold for the
+release. `make handoff` then wrote the views of that build and read each back (`runs/handoff-4.rst`). After
+1186038 the head adds the rehearsal's held-net routing (`eco/rehearsal`, `runs/rehearsal-2.rst`) and records;
+no stage of `make signoff` reads those files.
+
+| Release 1.2 against release 1.3 | Release 1.2 (`clean-signoff-5`) | Release 1.3 (`clean-signoff-6`, rebuilt exactly by `clean-signoff-7`) |
+|---|---|---|
+| Spares: tile / top (cells, area, share of the level's cells) | none | 456, 58.4 um2, 1.17% / 228, 29.2 um2, 1.58% |
+| Placed cells: tile / top's own / macro | 31,411 / 11,775 / 514,351 | 31,919 / 12,161 / 522,865 |
+| Cell area: tile / top's own | 4,941.7 / 1,792.0 um2 | 5,004.4 / 1,844.5 um2 |
+| Utilization routed, taps included: tile / top's own area | 62.4% / 7.0% | 63.2% / 7.2% |
+| Power at TT: macro (clock) / tile (clock) / top's own (clock) | 151.5 (30.8, 20.3%) / 8.923 (1.728) / 8.772 (3.118) mW | 152.8 (31.3, 20.5%) / 8.984 (1.744) / 9.096 (3.421) mW |
+| Power at SS: macro (clock) / tile (clock) / top's own (clock) | 133.2 (26.5, 19.9%) / 7.875 (1.498) / 7.226 (2.516) mW | 133.1 (26.5, 19.9%) / 7.851 (1.481) / 7.504 (2.766) mW |
+| ECO swaps (by round) and SLVT share: tile; top | 800 (66, 734), 4.06%; none, 5.77% | 4 (4), 3.27%; none, 7.09% |
+| Setup at SS / hold at FF, sign-off: tile; top | +6.6 / +8.2 ps; +94.6 / +17.8 ps | +4.0 / +10.7 ps; +89.9 / +16.4 ps |
+| Flat: setup at SS / hold at FF | +12.00 / +9.81 ps | +9.97 / +13.34 ps |
+| Tile hold buffers: scan hops / input ports / functional / chain inputs | 712: 213 / 473 / 24 / 2 | 784: 220 / 528 / 33 / 3 |
+| Top's hold buffers: scan hops / input ports / functional / chain inputs | 1,085: 801 / 211 / 57 / 16 | 1,151: 781 / 211 / 143 / 16 |
+| Tile insertion at SS, flow (spread) | 321.1 to 387.3 ps (66.2 ps) | 352.0 to 404.5 ps (52.6 ps) |
+| Macro insertion, model, SS / FF | 599.7 to 689.5 / 404.7 to 455.9 ps | 621.96 to 723.25 / 408.47 to 470.91 ps |
+| Clock slew at TT: tile / top | 16.9 / 25.6 ps | 22.6 / 34.4 ps |
+| Static IR drop: tile / top | 0.30% / 1.27% | 0.26% / 1.42% |
+| CI / `make signoff` from an empty build folder | 16 min 13 s / 4 h 19 min | 19 min 59 s (11d1ad7) / 5 h 17 min (`clean-signoff-7`, beside other runs) |
+
+The macro's power rose 1.3 mW at TT (0.85%) and fell 0.1 mW at SS, against a rise of the spares' leakage alone
+that the plan put at 0.01 mW at TT. Leakage fell (tile 0.062 against 0.066 mW at TT), since the ECO no longer
+swaps 800 cells to SLVT. The rise is in switching and clock power: the spare flip-flops must be clocked (sign-off
+rejects a register without a clock, design review E7), about 0.02 mW a tile, and the rest comes with the new
+placement and tree of both levels, which was not traced further. The tile's insertion is about 20 ps longer at
+SS, most likely because the ECO no longer speeds up 34 clock buffers as release 1.2's did (not traced buffer by
+buffer).
+
+**Release 1.2** is commit cd25c13 (`runs/release-1-2.rst`), with the same single open item. It took power back
+from release 1.1 at the same function, depth, clocks, constraints of both modes, outlines and targets, with the
+bench and cases of release 1.1 unchanged:
 
 - the tile's scan chains are stitched again along its clock tree, so that few scan hops need hold buffers
   (`runs/tile-stitch-1.rst`);
@@ -60,57 +113,6 @@ release record `runs/release-1-2.rst` gives the sources of each row.
 Where the power goes in release 1.1 and what each change was worth is in `runs/power-1.rst`; the design review's
 rows P1 to P7 (`doc/design_review.rst`) review the two RTL changes from the requirements and the change.
 
-**The head of main is the release 1.3 candidate** (`runs/release-1-3.rst`), built from commit 953ed36 in
-`clean-signoff-6`. It adds spare cells to both levels for changes on metal alone and mends the ECO stage, at the
-same function, clocks, constraints of both modes, outlines and targets as release 1.2, with the bench and cases
-unchanged:
-
-- each level carries groups of 19 spare cells (two scan flip-flops, AO22, XOR2, XNOR2, AOI/OAI, NAND2, NOR2,
-  AND2, buffer, inverters and ties), 24 groups in the tile and 12 at the top, fixed before global placement
-  with their inputs tied but the flip-flops' clocks, and their outputs open (specification, Spare cells; design
-  review E1 to E8;
-  `runs/spares-1.rst`);
-- the ECO stage swaps data-path cells by gain and leaves the clock network and FF hold alone: 4 swaps in one
-  round on the tile against release 1.2's 800 (`runs/eco-swaps-1.rst`), and `scripts/check_clock_network.tcl`
-  holds the clock network of the final database to the routed one;
-- a rehearsal of a metal-only change on a copy of the routed tile (`make rehearsal`, `runs/rehearsal-2.rst`):
-  two spares 15 um from the logic take the change, every unchanged net is held, the changed nets are routed on
-  M2 and up between their kept V1 vias, and every base layer of the changed GDS, M1 included, equals the base's
-  (specification, Routing a change).
-
-It is not yet a release. In `clean-signoff-6` the tile has SIGNOFF PASS and every own check passed, but the top
-has SIGNOFF FAIL on its `record` check alone, besides the n-well item: the spares and their repairs moved the
-top's cell area 2.9% from the figure recorded for release 1.2. `runs/signoff.csv` now holds the new figure
-(c86d313), and the next `make signoff` from a clean checkout of the head is the release run. The first
-rehearsal (`runs/rehearsal-1.rst`) let the detailed router rerun over the whole tile, which changed M1 far from
-the change; the second holds every other net and keeps every V1 via, and passes.
-
-| Release 1.2 against the release 1.3 candidate | Release 1.2 (`clean-signoff-5`) | 1.3 candidate (`clean-signoff-6`) |
-|---|---|---|
-| Spares: tile / top (cells, area, share of the level's cells) | none | 456, 58.4 um2, 1.17% / 228, 29.2 um2, 1.58% |
-| Placed cells: tile / top's own / macro | 31,411 / 11,775 / 514,351 | 31,919 / 12,161 / 522,865 |
-| Cell area: tile / top's own | 4,941.7 / 1,792.0 um2 | 5,004.4 / 1,844.5 um2 |
-| Utilization routed, taps included: tile / top's own area | 62.4% / 7.0% | 63.2% / 7.2% |
-| Power at TT: macro (clock) / tile (clock) / top's own (clock) | 151.5 (30.8, 20.3%) / 8.923 (1.728) / 8.772 (3.118) mW | 152.8 (31.3, 20.5%) / 8.984 (1.744) / 9.096 (3.421) mW |
-| Power at SS: macro (clock) / tile (clock) / top's own (clock) | 133.2 (26.5, 19.9%) / 7.875 (1.498) / 7.226 (2.516) mW | 133.1 (26.5, 19.9%) / 7.851 (1.481) / 7.504 (2.766) mW |
-| ECO swaps (by round) and SLVT share: tile; top | 800 (66, 734), 4.06%; none, 5.77% | 4 (4), 3.27%; none, 7.09% |
-| Setup at SS / hold at FF, sign-off: tile; top | +6.6 / +8.2 ps; +94.6 / +17.8 ps | +4.0 / +10.7 ps; +89.9 / +16.4 ps |
-| Flat: setup at SS / hold at FF | +12.00 / +9.81 ps | +9.97 / +13.34 ps |
-| Tile hold buffers: scan hops / input ports / functional / chain inputs | 712: 213 / 473 / 24 / 2 | 784: 220 / 528 / 33 / 3 |
-| Top's hold buffers: scan hops / input ports / functional / chain inputs | 1,085: 801 / 211 / 57 / 16 | 1,151: 781 / 211 / 143 / 16 |
-| Tile insertion at SS, flow (spread) | 321.1 to 387.3 ps (66.2 ps) | 352.0 to 404.5 ps (52.6 ps) |
-| Clock slew at TT: tile / top | 16.9 / 25.6 ps | 22.6 / 34.4 ps |
-| Static IR drop: tile / top | 0.30% / 1.27% | 0.26% / 1.42% |
-| CI / `make signoff` from an empty build folder | 16 min 13 s / 4 h 19 min | 21 min (1,258 s, 953ed36) / 4 h 34 min (top fails `record`) |
-
-The macro's power rose 1.3 mW at TT (0.85%) and fell 0.1 mW at SS, against a rise of the spares' leakage alone
-that the plan put at 0.01 mW at TT. Leakage fell (tile 0.062 against 0.066 mW at TT), since the ECO no longer
-swaps 800 cells to SLVT. The rise is in switching and clock power: the spare flip-flops must be clocked (sign-off
-rejects a register without a clock, design review E7), about 0.02 mW a tile, and the rest comes with the new
-placement and tree of both levels, which was not traced further. The tile's insertion is about 20 ps longer at
-SS, most likely because the ECO no longer speeds up 34 clock buffers as release 1.2's did (not traced buffer by
-buffer).
-
 **Release 1.1** is commit 96ce457 (`runs/release-1-1.rst`), with the same single open item. It recovered area from
 release 1.0: the tile is mapped with one delay-driven ABC pass that neither buffers nor sizes, its output buffer
 columns are spread over the output pins, both outlines are smaller (tile 16.8%, top 16.7%), and the top is clocked
@@ -133,54 +135,60 @@ um2) and the top 269.68 x 728.73 um (196,524 um2).
 
 ## Targets and results
 
-Release 1.2's figures come from `clean-signoff-5`, the run of `make signoff` from a clean checkout of cd25c13
-with an empty build folder, and from `handoff-3` on its build, unless another run is named; `signoff-record-1`
+Release 1.3's figures come from `clean-signoff-6` (953ed36), whose final databases `clean-signoff-7`, the run of
+`make signoff` from a clean checkout of 1186038 with an empty build folder, rebuilt exactly, and from the
+hand-off of each; `clean-signoff-7` gives the time of `make signoff`. Release 1.2's come from `clean-signoff-5`,
+the run of `make signoff` from a clean checkout of cd25c13 with an empty build folder, and from `handoff-3` on
+its build, unless another run is named; `signoff-record-1`
 built the same final databases. Release 1.1's come from `clean-signoff-3` (96ce457), whose routed tile and top
 are those of `tile-route-3` and `signoff-top-4` (same final DEF and netlist), so the figures of runs made on
 those databases hold for it; release 1.0's from `clean-signoff-1` (commit 0f8b8e2). The Run column names the
 runs of releases 1.0 and 1.1 where another run gives the figure.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Run |
-|---|---|---|---|---|---|
-| Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | 12.000 | |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | tile +6.6 ps setup, +8.2 ps hold at FF; top +94.6 ps setup, +17.8 ps hold at FF | |
-| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | every mode and corner met, worst +12.00 ps of setup at SS and +9.81 ps of hold at FF, both inside a tile | |
-| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | within 1.5 ps: +140.1 / +141.3 ps setup at SS, +77.1 / +78.2 ps hold at FF, and now timed in `shift` too | |
-| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | 26,515 at synthesis, 31,411 routed | |
-| Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | 3,943 um2 at synthesis, 4,942 um2 routed | |
-| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | 9,445 at synthesis, 11,775 routed (1,085 hold buffers) | `signoff-top-4` |
-| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 665,254 (16 x 40,713 + 13,846) | 538,802 (16 x 33,042 + 10,130) | 514,351 (16 x 31,411 + 11,775) | |
-| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 544,366 (16 x 33,561 + 7,390) | 432,014 (16 x 26,539 + 7,390) | 433,275 (16 x 26,510 + 9,115) | |
-| Tile outline | about 1.6:1, 54% at floorplan | 126.198 x 79.650 um (10,052 um2), 60.2% routed | 115.182 x 72.630 um (8,366 um2), 63.7% routed | the same, 62.4% routed | |
-| Top outline | two columns of eight, channels at most 10 um | 269.68 x 728.73 um (196,524 um2) | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | the same | |
-| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | tile 2.14%, top 3.66% | tile 4.06%, top 5.77% | |
-| Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | |
-| Routing layers | tile M1 to M6, top M1 to M7 | as required | as required | as required | |
-| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | tile 0.33%, top 1.55% | tile 0.30%, top 1.27% | |
-| Power at TT, workload | none set | 186.5 mW (38.1 mW clock) | 169.4 mW (36.8 mW clock) | 151.5 mW (30.8 mW clock), -10.5% | `power-ss-2` |
-| Power at SS, workload | none set | 157.4 mW (32.4 mW clock), added up by hand | 146.6 mW (31.2 mW clock), added up by hand | 133.2 mW (26.5 mW clock), by script, -9.1% | `power-ss-2` |
-| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | macro 599.7 to 689.5 ps / 404.7 to 455.9 ps; tile 243.7 to 312.2 ps / 157.1 to 190.8 ps | `handoff-2` |
-| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | tile 17.0 ps, top 24.7 ps | tile 16.9 ps, top 25.6 ps | |
-| Slew at SS | Liberty's 320 ps | met at both levels | met at both levels | met at both levels | |
-| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | |
-| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | |
-| Router and deck DRC | clean | 0 at both levels | 0 at both levels | 0 at both levels | |
-| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | the same | `wells-3` |
-| Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | all written and read back | `handoff-2` |
-| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | 4 h 19 min (`clean-signoff-5`, beside other runs, with the macro's power added) | |
-| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | 16 min 13 s (clean clone of cd25c13) | |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|---|---|---|
+| Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | 12.000 | 12.000 | |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | tile +6.6 ps setup, +8.2 ps hold at FF; top +94.6 ps setup, +17.8 ps hold at FF | tile +4.0 ps setup, +10.7 ps hold at FF; top +89.9 ps setup, +16.4 ps hold at FF | |
+| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | every mode and corner met, worst +12.00 ps of setup at SS and +9.81 ps of hold at FF, both inside a tile | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile | |
+| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | within 1.5 ps: +140.1 / +141.3 ps setup at SS, +77.1 / +78.2 ps hold at FF, and now timed in `shift` too | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF | |
+| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | 26,515 at synthesis, 31,411 routed | 26,515 at synthesis, 31,919 routed (456 spares) | |
+| Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | 3,943 um2 at synthesis, 4,942 um2 routed | 3,943 um2 at synthesis, 5,004 um2 routed | |
+| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | 9,445 at synthesis, 11,775 routed (1,085 hold buffers) | 9,445 at synthesis, 12,161 routed (1,151 hold buffers, 228 spares) | `signoff-top-4` |
+| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 665,254 (16 x 40,713 + 13,846) | 538,802 (16 x 33,042 + 10,130) | 514,351 (16 x 31,411 + 11,775) | 522,865 (16 x 31,919 + 12,161) | |
+| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 544,366 (16 x 33,561 + 7,390) | 432,014 (16 x 26,539 + 7,390) | 433,275 (16 x 26,510 + 9,115) | 433,275, as in release 1.2: the spares, added in the layout, are not in the figure | |
+| Tile outline | about 1.6:1, 54% at floorplan | 126.198 x 79.650 um (10,052 um2), 60.2% routed | 115.182 x 72.630 um (8,366 um2), 63.7% routed | the same, 62.4% routed | the same, 63.2% routed | |
+| Top outline | two columns of eight, channels at most 10 um | 269.68 x 728.73 um (196,524 um2) | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | the same | the same | |
+| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | tile 2.14%, top 3.66% | tile 4.06%, top 5.77% | tile 3.27%, top 7.09% | |
+| Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | |
+| Routing layers | tile M1 to M6, top M1 to M7 | as required | as required | as required | as required | |
+| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | tile 0.33%, top 1.55% | tile 0.30%, top 1.27% | tile 0.26%, top 1.42% | |
+| Power at TT, workload | none set | 186.5 mW (38.1 mW clock) | 169.4 mW (36.8 mW clock) | 151.5 mW (30.8 mW clock), -10.5% | 152.8 mW (31.3 mW clock), +0.85% | `power-ss-2` |
+| Power at SS, workload | none set | 157.4 mW (32.4 mW clock), added up by hand | 146.6 mW (31.2 mW clock), added up by hand | 133.2 mW (26.5 mW clock), by script, -9.1% | 133.1 mW (26.5 mW clock), by script, -0.1% | `power-ss-2` |
+| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | macro 599.7 to 689.5 ps / 404.7 to 455.9 ps; tile 243.7 to 312.2 ps / 157.1 to 190.8 ps | macro 621.96 to 723.25 ps / 408.47 to 470.91 ps; tile 264.6 to 322.9 ps / 158.9 to 193.0 ps | `handoff-2` |
+| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | tile 17.0 ps, top 24.7 ps | tile 16.9 ps, top 25.6 ps | tile 22.6 ps, top 34.4 ps | |
+| Slew at SS | Liberty's 320 ps | met at both levels | met at both levels | met at both levels | met at both levels | |
+| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | |
+| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | |
+| Router and deck DRC | clean | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels | |
+| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | the same | the same | `wells-3` |
+| Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | all written and read back | all written and read back | `handoff-2` |
+| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | 4 h 19 min (`clean-signoff-5`, beside other runs, with the macro's power added) | 5 h 17 min (`clean-signoff-7`, beside other runs) | |
+| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | 16 min 13 s (clean clone of cd25c13) | 19 min 59 s (clean clone of 11d1ad7) | |
 
 ## What is closed and what is open
 
-In release 1.2, closed at the tile: every check of `signoff run` (SIGNOFF PASS), the record check against the
-figures in `runs/signoff.csv` included. Closed at the top: every check but the n-well item of `lvs`. Own checks
-passing on the same build: scan shift through all 17 chains of the routed netlists, the four-state simulation,
-the n-well tap check of both GDS files, slice columns, SLVT share, utilization, the macro's power at TT and SS,
-and flat timing of the top with its sixteen tiles in both modes and three corners, the tiles' chain inputs in
-`shift` included (`runs/release-1-2.rst`). The same holds for releases 1.1 and 1.0, but that their flat timing
-left the chain inputs untimed in `shift` and their power at SS was added up by hand.
+In release 1.3, closed at the tile: every check of `signoff run` (SIGNOFF PASS), the record check against the
+figures in `runs/signoff.csv` included. Closed at the top: every check but the n-well item of `lvs`, the record
+check included. Own checks passing on the same build: scan shift through all 17 chains of the routed netlists,
+the four-state simulation, the n-well tap check of both GDS files, slice columns, SLVT share, utilization, the
+spares as placed, tied, clocked and supplied, the clock network held through the ECO, the macro's power at TT
+and SS, and flat timing of the top with its sixteen tiles in both modes and three corners, the tiles' chain
+inputs in `shift` included (`runs/clean-signoff-7.rst`, `runs/release-1-3.rst`). The rehearsal of a metal-only
+change passes on a copy of the release's routed tile (`runs/rehearsal-2.rst`). The same holds for release 1.2
+without the spare and clock-network checks, and for releases 1.1 and 1.0, but that their flat timing left the
+chain inputs untimed in `shift` and their power at SS was added up by hand.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -191,22 +199,17 @@ Open, each in `signoff/pending` with its figure and cause:
 - two control mutants of the top's draw (the table's write enable) that no sequence at the top's ports can
   show, answered by the tile-level bench and argued in the design review (V1).
 
-Open in the release 1.3 candidate (head), besides those two:
-
-- the top's `record` check in `clean-signoff-6` (cell area 1,844.5 um2 against 1,792.0 recorded, 2.9%), renewed
-  in `runs/signoff.csv` and to be closed by the next `make signoff` from a clean checkout.
-
 Weaknesses found and not yet mended:
 
 - The tile's input budget gives every input a minimum delay of 0 ps, so the tile pads each input to hold on its
   own: flat, each tile input holds 43 to 63 ps more at FF than the tile alone finds, and the tile carries 466 to
   528 hold buffers behind its inputs (`runs/input-hold-1.rst`). Recorded only.
-- In the 1.3 candidate the top's functional hold buffers rose from 57 to 143 and its clock slew at TT from 25.6
+- In release 1.3 the top's functional hold buffers rose from 57 to 143 and its clock slew at TT from 25.6
   to 34.4 ps (limit 60 ps). All 143 sit on the `out_data` outputs of row 0's east tile, ahead of the top's gates
   that take both tiles of the row; release 1.2's 48 sat on the west tile's. Why the tree moved the padding from
   one tile to the other, and the slew, were not traced.
 - Release 1.2's tile ECO swapped 34 clock buffers to SLVT among its 800 swaps (`runs/eco-swaps-1.rst`); the
-  candidate's ECO stage no longer does, and release 1.2 keeps it.
+  ECO stage of release 1.3 no longer does, and release 1.2 keeps it.
 - The tile's insertion grew by about 50 ps with the parent clock gates, at the same spread; the clock tree
   lever of the power review (skew target, leaf fanout, buffer sizes) was not tried.
 - Power is measured on tile 0, which every beat passes, so the spine's saving in the northern tiles is not in
@@ -224,10 +227,20 @@ to M7 (the trunk was not touched).
 
 ## Releases
 
-Each release holds its RTL (releases 1.0 and 1.1 frozen at 493cc55, release 1.2 at 929d408), its testbenches,
+Each release holds its RTL (releases 1.0 and 1.1 frozen at 493cc55, releases 1.2 and 1.3 at 929d408), its testbenches,
 the constraints of both modes, the flows of both levels, the sign-off configurations and the hand-off target.
 None is signed off: `signoff run --release` gives SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, on the
 n-well item of `lvs` alone, which is a fault of the command and stays in `signoff/pending`.
+
+**Release 1.3** is commit 1186038. From a clean checkout, `make signoff` rebuilds both levels and runs every
+check in 5 h 17 min on 15 cores beside other runs (`runs/clean-signoff-7.rst`), and `make handoff` then writes
+and reads back the views (`runs/handoff-4.rst`). The release record is `runs/release-1-3.rst`. Besides the
+limits of release 1.2 below:
+
+- Each level carries spare groups named `spare_<group>_<kind><n>` (`doc/integration.rst`); a change on metal
+  alone keeps every layer up to and including M1, and `make rehearsal` shows how one is routed so that it does.
+- The macro's clock insertion is about 25 ps longer than release 1.2's at SS (621.96 to 723.25 ps against
+  599.7 to 689.5 ps).
 
 **Release 1.2** is commit cd25c13. From a clean checkout, `make signoff` rebuilds both levels and runs every
 check in 4 h 19 min on 15 cores beside other runs (`runs/clean-signoff-5.rst`), and `make handoff` then writes and reads back the
