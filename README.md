@@ -193,8 +193,8 @@ chain inputs untimed in `shift` and their power at SS was added up by hand.
 Open, each in `signoff/pending` with its figure and cause:
 
 - the top's `lvs` item `wells`, a fault of the sign-off command: it reports the n-wells inside the tiles (2,096
-  in releases 1.2 and 1.1), which the tile's own run finds tapped, and `scripts/check_wells.py` finds every well
-  of the top tapped (`runs/wells-1.rst`, `runs/wells-3.rst`, and again in `clean-signoff-5` with the same
+  in releases 1.3, 1.2 and 1.1), which the tile's own run finds tapped, and `scripts/check_wells.py` finds every
+  well of the top tapped (`runs/wells-1.rst`, `runs/wells-3.rst`, and again in `clean-signoff-7` with the same
   command, 1.6d);
 - two control mutants of the top's draw (the table's write enable) that no sequence at the top's ports can
   show, answered by the tile-level bench and argued in the design review (V1).
@@ -214,9 +214,14 @@ Weaknesses found and not yet mended:
   lever of the power review (skew target, leaf fanout, buffer sizes) was not tried.
 - Power is measured on tile 0, which every beat passes, so the spine's saving in the northern tiles is not in
   the macro's figure.
+- The rehearsal (`runs/rehearsal-2.rst`) holds the clock nets with their shapes but does not enforce their
+  non-default rule's double spacing against the new wires, only the kit's rules; its comparison of the changed
+  RTL with the base netlist fails as it must but names 133 registers where one can differ, which was not traced.
+- The hand-off read-back of the tile reads hold at FF 0.8 ps better than sign-off (+11.5 against +10.7 ps,
+  `runs/handoff-4.rst`); release 1.2's agreed within 0.1 ps. Not traced.
 
 Not in the flow: the move of the chain inputs' hold padding from the tile to the top (`runs/tile-chain-1.rst`,
-design review C2 to C4). The chain inputs hold +77.1 ps at FF, flat (`clean-signoff-5`), with the tile's hold buffers on each. The top's functional comparison holds each tile's `scan_in[0]` low, because the chain's head flop now
+design review C2 to C4). The chain inputs hold +73.9 ps at FF, flat (`clean-signoff-7`), with the tile's hold buffers on each. The top's functional comparison holds each tile's `scan_in[0]` low, because the chain's head flop now
 drives it. Without the hold the comparison with the RTL also names the `ahb_hrdata` register, whose cone in the
 netlist reads no tile pin and no chain head and which the comparison with the synthesized netlist proves equal,
 so the finding lies in how the comparison treats the tiles and not in the netlist (`runs/hrdata-trace-1.rst`).
