@@ -136,19 +136,30 @@ A write takes effect at the edge that ends its data phase. Every transfer sees t
 a read right after a write returns the written value, and the checks below use CTRL.ENABLE and STATUS.BUSY as
 they stand after all earlier transfers.
 
-==================================================  =====================  ======================================
-Transfer (taken as above)                           Response               Effect
-==================================================  =====================  ======================================
-Read of a mapped register, ``ahb_hsize`` = 010      OKAY                   ``ahb_hrdata`` holds it, unused bits 0
-Write to CTRL                                       OKAY                   ENABLE = ``ahb_hwdata[0]``
-Table-forming write, ENABLE and BUSY clear          OKAY                   register written
-Table-forming write, ENABLE or BUSY set             ERROR                  none
-Write to STATUS or ID                               ERROR                  none
-Unmapped address, or ``ahb_hsize`` other than 010   ERROR                  none
-==================================================  =====================  ======================================
+A transfer addresses the register whose word address is ``ahb_haddr[11:2]``. A word (``ahb_hsize`` = 010) must
+have ``ahb_haddr[1:0]`` = 0. A read may also be narrow: a byte (000) at any address, or a halfword (001) with
+``ahb_haddr[0]`` = 0. A narrow read returns the whole register on ``ahb_hrdata``, so the byte lanes that the
+master takes hold the bytes that it addressed (byte 1 of LEVEL 0 at 0x011 is ``ahb_hrdata[15:8]``, which reads
+0). Writes are words only.
 
-An address is mapped only if it appears in the map below with ``ahb_haddr[1:0]`` = 0. IDLE and BUSY transfers,
-and cycles with ``ahb_hsel`` low, get OKAY and have no effect.
+======================================================  ========  ======================================
+Transfer (taken as above)                               Response  Effect
+======================================================  ========  ======================================
+Read of a mapped register, a word, halfword or byte     OKAY      ``ahb_hrdata`` holds the whole
+at a legal alignment                                              register, unused bits 0
+Write to CTRL, a word                                   OKAY      ENABLE = ``ahb_hwdata[0]``
+Table-forming write, a word, ENABLE and BUSY clear      OKAY      register written
+Table-forming write, ENABLE or BUSY set                 ERROR     none
+Write to STATUS or ID                                   ERROR     none
+Write of a byte or halfword                             ERROR     none
+``ahb_hsize`` of 011 or more, in a read or a write      ERROR     none
+Misaligned word or halfword                             ERROR     none
+Unmapped word address                                   ERROR     none
+======================================================  ========  ======================================
+
+IDLE and BUSY transfers, and cycles with ``ahb_hsel`` low, get OKAY and have no effect. Narrow reads and the ID
+value 0x4D4C_0101 are change 1 of release 1.3 (section Changes). Release 1.3 answered every transfer whose
+``ahb_hsize`` was not 010 with ERROR, and its ID read 0x4D4C_0100.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -172,8 +183,8 @@ and cycles with ``ahb_hsel`` low, get OKAY and have no effect.
    * - 0x008
      - ID
      - RO
-     - 0x4D4C_0100
-     - Fixed
+     - 0x4D4C_0101
+     - [31:8] 0x4D4C01, [7:0] metal revision of the base
    * - 0x010 + 4i
      - LEVEL i (i = 0 to 7)
      - RW, table-forming
@@ -189,6 +200,10 @@ and cycles with ``ahb_hsel`` low, get OKAY and have no effect.
      - RW, table-forming
      - 0x0000_0304
      - [2:0] METRIC_SHIFT, [10:8] REL_SHIFT
+
+ID[31:8] names the design and its base layers. ID[7:0] counts the metal-only revisions of those base layers: 0
+in release 1.3, 1 in release 1.3.1. A revision changes no base layer, so software can tell two macros of one base
+apart only by this byte.
 
 Unused bits read 0 and are ignored on writes. The levels reset to -112, -80, -48, -16, 16, 48, 80 and 112, which
 read as 0x90, 0xB0, 0xD0, 0xF0, 0x10, 0x30, 0x50 and 0x70. The levels are expected in ascending order, but any
@@ -454,3 +469,18 @@ of ``rst_n`` low at the tile's pin must last at least two cycles, and ``out_vali
 after ``rst_n`` falls. The spine carries the reset beside the broadcast and the table bus, and the framer and the
 table generator drive no beat and no table write while they are in reset, so a tile never sees either while it is
 in reset. A beat or table write at the tile's pins in the first cycle with ``rst_n`` high is accepted.
+
+
+Changes
+=======
+
+Changes to the interface after release 1.3 are numbered. Each keeps the base layers of release 1.3 and is made
+in metal, so the macro's outline, pins and timing views stay as they were.
+
+====  =============  ======================================================================================
+No.   Release        Change
+====  =============  ======================================================================================
+1     1.3.1          Reads of 8 bits at any byte and of 16 bits at an even address are OKAY and return the
+                     whole register (they were ERROR). ID reads 0x4D4C_0101 (was 0x4D4C_0100), its low byte
+                     the metal revision. Writes, word reads and every other fault are unchanged.
+====  =============  ======================================================================================

@@ -654,7 +654,7 @@ Routing a change
 Every V1 via of this kit draws an M1 enclosure of 18 x 22 nm, and the router lands vias at pin ends and beside
 pins, where the enclosure adds M1 of its own. A change routed by the flow's detailed router on the routed
 database reruns that router over the whole level and moves such enclosures far from the change, so it alters
-M1. A change is therefore routed in three steps (``eco/rehearsal``):
+M1. A change is therefore routed in three steps (``eco/metal``, from a change list of pin moves):
 
 1. On a copy of the routed database, the change reconnects pins only. Every V1 via of the base stays where it
    is, and a pin that moves to another net takes its via with it. A pin that had none, an open spare output,
@@ -665,10 +665,15 @@ M1. A change is therefore routed in three steps (``eco/rehearsal``):
    become block pins on the M2 enclosures of their vias, with the M2 patch that the layer's minimum area asks
    for, and only the changed nets are routed, on M2 and up. The router keeps the kit's convex-corner spacing
    between its own wires but not against held shapes, so each held corner near the change carries a small
-   obstruction that its plain spacing then keeps clear.
+   obstruction that its plain spacing then keeps clear. A held net also loses its non-default rule, so every
+   shape of a clock net with a wider spacing (the top's trunk, its spine taps and the upper levels of both
+   trees) carries an obstruction wider by the difference, and the new wires keep the rule's spacing.
+   Two kept vias of different nets on one M2 track must lie at least 31 nm apart, the spacing between M2 line
+   ends, because the router cannot move them. Pins 54 nm apart, such as two inputs of one gate, therefore
+   need the same net, and the change list is checked for it before routing.
 3. The changed nets' wiring, with their vias, is spliced into the changed DEF. Every cell, block pin, supply
    and unchanged net stays as it was, entry for entry, and the base layers of the changed GDS equal the
-   base's.
+   base's. The changed wires are then measured against every clock net's shapes for its rule's spacing.
 
 
 Timing ECO

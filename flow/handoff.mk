@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_TOP_BUILD ?= $(CHANGE_BUILD)
 HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 HANDOFF_STA := sta -no_init -no_splash -exit
@@ -40,7 +40,7 @@ endef
 # The tile is finished before its views are written, so that its timing models
 # and LEF come from the final tile.
 .NOTPARALLEL: handoff
-handoff: tile-gds tile-views top-gds
+handoff: tile-gds tile-views top-change
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-readback
 	bash scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_TILE_VIEWS)

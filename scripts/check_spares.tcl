@@ -1,6 +1,8 @@
 # Spare groups of a database against the mix and against the placed database
 # usage: CHECK_DB=build/flow_tile/final.odb CHECK_PLACED=build/flow_tile/place.odb \
-#          [CHECK_REACH_UM=20] openroad -no_init -no_splash -exit scripts/check_spares.tcl
+#          [CHECK_REACH_UM=20] [CHECK_USED=FILE] openroad -no_init -no_splash -exit scripts/check_spares.tcl
+# CHECK_USED names the spares that a metal-only change connects, one at the start of each line; those
+# keep their place, master and supplies but not their tie.
 
 source flow/common/spares.tcl
 set share_range {1.0 2.0}
@@ -32,6 +34,19 @@ foreach inst [[[$placed_db getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $placed_db
 
+set used [dict create]
+if {[info exists ::env(CHECK_USED)]} {
+  if {![file isfile $::env(CHECK_USED)]} {
+    puts "check_spares: FAIL CHECK_USED names no file"
+    exit 1
+  }
+  set used_file [open $::env(CHECK_USED)]
+  foreach line [split [string trim [read $used_file]] "\n"] {
+    dict set used [lindex [regexp -all -inline {\S+} $line] 0] 1
+  }
+  close $used_file
+}
+
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,6 +72,7 @@ proc spare_name {name} {
 }
 
 set groups {}
+set used_by_group [dict create]
 set spare_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -92,8 +108,21 @@ foreach inst [$block getInsts] {
     fail "$name is at [$inst getLocation] [$inst getOrient] as [$master getName], was [dict get $placed $name]"
   }
 
-  # inputs on the group's TIELO but a flop's clock, outputs open
+  # inputs on the group's TIELO but a flop's clock, outputs open, unless a change uses the spare
   set tie_net [$block findNet spare_${group}_tielo]
+  if {[dict exists $used $name]} {
+    dict set used $name placed
+    dict incr used_by_group $group
+    foreach iterm [$inst getITerms] {
+      set sig_type [[$iterm getMTerm] getSigType]
+      if {$sig_type ni {POWER GROUND}} continue
+      set supply [expr {$sig_type eq "POWER" ? "VDD" : "VSS"}]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+        fail "$name/[[$iterm getMTerm] getName] is not on $supply"
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set sig_type [[$iterm getMTerm] getSigType]
     set net [$iterm getNet]
@@ -151,6 +180,17 @@ dict for {group insts} $groups {
 dict for {name entry} $placed {
   if {[$block findInst $name] eq "NULL"} {
     fail "$name was removed"
+  }
+}
+dict for {name state} $used {
+  if {$state ne "placed"} {
+    fail "$name is listed as used but is no spare of the database"
+  }
+}
+if {[dict size $used] > 0} {
+  foreach group [lsort [dict keys $groups]] {
+    set count [expr {[dict exists $used_by_group $group] ? [dict get $used_by_group $group] : 0}]
+    puts [format "check_spares: group %s, %d used, %d left" $group $count [expr {[llength [dict get $groups $group]] - $count}]]
   }
 }
 

@@ -1,6 +1,4 @@
-# Picture of the rehearsed change: the changed nets highlighted over the cells and the
-# routing near the spare group that made it, from the changed tile's database
+# Picture of the rehearsed change, from the changed tile's database
 
-set out $::env(REHEARSAL_OUT)
-read_db $out/changed.odb
-gui::show "source eco/rehearsal/change_image_view.tcl" false
+read_db $::env(METAL_OUT)/changed.odb
+gui::show "source eco/metal/change_view.tcl" false

@@ -30,16 +30,16 @@ PYTHON
 # changed DEF, and the changed tile's database, netlist and timing
 REHEARSAL_BASE=$base/final.odb REHEARSAL_OUT=$out \
   openroad -no_init -no_splash -exit -log "$out/metal_change.log" eco/rehearsal/metal_change.tcl > /dev/null
-python3 eco/rehearsal/held_shapes.py --changed "$out/unrouted.def" --base "$base/final.def" \
+python3 eco/metal/held_shapes.py --changed "$out/unrouted.def" --base "$base/final.def" \
   --nets "$out/changed_nets.txt" --targets "$out/targets.txt" --held "$out/held.txt" \
   --targets-out "$out/targets_patched.txt"
-REHEARSAL_OUT=$out \
-  openroad -no_init -no_splash -threads 8 -exit -log "$out/route_held.log" eco/rehearsal/route_held.tcl > /dev/null
-python3 eco/rehearsal/splice_def.py --changed "$out/unrouted.def" --routed "$out/routed_scratch.def" \
+METAL_OUT=$out METAL_LAYERS=M2-M6 \
+  openroad -no_init -no_splash -threads 8 -exit -log "$out/route_held.log" eco/metal/route_held.tcl > /dev/null
+python3 eco/metal/splice_def.py --changed "$out/unrouted.def" --routed "$out/routed_scratch.def" \
   --nets "$out/changed_nets.txt" --targets "$out/targets_patched.txt" --out "$out/changed.def"
 REHEARSAL_OUT=$out \
   openroad -no_init -no_splash -threads 8 -exit -log "$out/timing.log" eco/rehearsal/timing.tcl > /dev/null
-REHEARSAL_OUT=$out QT_QPA_PLATFORM=offscreen \
+METAL_OUT=$out QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit eco/rehearsal/change_image.tcl > "$out/change_image.log" 2>&1
 [ -s "$out/change.png" ] || failures_image=1
 grep -h -E '^(rehearsal|route_held):' "$out/metal_change.log" "$out/route_held.log" "$out/timing.log"
@@ -50,7 +50,7 @@ fi
 if ! grep -q '^route_held: 0 router markers' "$out/route_held.log"; then
   failures+=("the router left markers")
 fi
-if ! python3 eco/rehearsal/check_held.py --base "$base/final.def" --changed "$out/changed.def" \
+if ! python3 eco/metal/check_held.py --base "$base/final.def" --changed "$out/changed.def" \
     --nets "$out/changed_nets.txt" > "$out/held_check.txt"; then
   failures+=("a cell, pin, supply or unchanged net of the changed tile differs from the base")
 fi
@@ -65,10 +65,10 @@ fi
 grep -v ' same ' "$out/base_layers.txt"
 
 # both comparisons must find a single moved cell
-REHEARSAL_DB=$out/changed.odb REHEARSAL_DEF=$out/moved/moved.def \
-  openroad -no_init -no_splash -exit eco/rehearsal/moved_cell.tcl > "$out/moved/moved_cell.log"
+METAL_DB=$out/changed.odb METAL_DEF=$out/moved/moved.def METAL_CELL=spare_g00_inv0 \
+  openroad -no_init -no_splash -exit eco/metal/moved_cell.tcl > "$out/moved/moved_cell.log"
 grep '^moved_cell:' "$out/moved/moved_cell.log"
-if python3 eco/rehearsal/check_held.py --base "$out/moved/unmoved.def" --changed "$out/moved/moved.def" \
+if python3 eco/metal/check_held.py --base "$out/moved/unmoved.def" --changed "$out/moved/moved.def" \
     --nets "$out/changed_nets.txt" > "$out/moved/held_check.txt"; then
   failures+=("the held-layout comparison missed the moved cell")
 fi

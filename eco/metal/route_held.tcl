@@ -6,14 +6,23 @@
 # becomes a block pin on the via's M2 enclosure, so that the router joins them on M2 and
 # up and places no V1 via and no M1 of its own. splice_def.py then takes the changed nets'
 # wiring from this session's DEF, with the vias, into the changed DEF.
+#
+# METAL_OUT is the change's folder, METAL_LAYERS the level's signal layers (M2-M6 in the tile,
+# M2-M7 at the top) and METAL_LEFS any block views that the level places.
 
-set out $::env(REHEARSAL_OUT)
+set out $::env(METAL_OUT)
+set layers $::env(METAL_LAYERS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 8
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists ::env(METAL_LEFS)]} {
+  foreach lef $::env(METAL_LEFS) {
+    read_lef $lef
+  }
 }
 read_def $out/unrouted.def
 set block [ord::get_db_block]
@@ -32,11 +41,32 @@ foreach name [split [string trim [read $names_file]] "\n"] {
 }
 close $names_file
 
+# Clock nets keep their non-default spacing against the new wires. A held net loses its rule
+# with its wiring, so each shape of a net with a rule gets an obstruction as much wider on
+# each side as the rule's spacing exceeds the layer's, and the router's plain spacing to it
+# then gives the rule's spacing.
+set tech [ord::get_db_tech]
+set extra_spacing [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra > 0} {
+      dict set extra_spacing [$net getName] [$layer getName] $extra
+    }
+  }
+}
+puts "route_held: [dict size $extra_spacing] nets with a non-default spacing"
+
 # Hold every other routed net: each shape of its wiring (held.txt, from held_shapes.py)
 # becomes a special shape of the net.
-set tech [ord::get_db_tech]
 set held 0
 set shapes 0
+set spacing_obstructions 0
 set swires [dict create]
 set held_file [open $out/held.txt]
 while {[gets $held_file line] >= 0} {
@@ -55,10 +85,12 @@ while {[gets $held_file line] >= 0} {
     incr held
   }
   set swire [dict get $swires $name]
+  set rects {}
   switch [lindex $fields 0] {
     S {
       lassign [lrange $fields 2 end] layer x1 y1 x2 y2
       odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      lappend rects [list $layer $x1 $y1 $x2 $y2]
     }
     V {
       lassign [lrange $fields 2 end] via_name x y
@@ -70,9 +102,25 @@ while {[gets $held_file line] >= 0} {
         error "route_held: unknown via $via_name"
       }
       odb::dbSBox_create $swire $via $x $y NONE
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        lappend rects [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
     }
     default {
       error "route_held: unparsed held line: $line"
+    }
+  }
+  if {[dict exists $extra_spacing $name]} {
+    foreach rect $rects {
+      lassign $rect layer x1 y1 x2 y2
+      if {![dict exists $extra_spacing $name $layer]} continue
+      set extra [dict get $extra_spacing $name $layer]
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+        [expr {$x2 + $extra}] [expr {$y2 + $extra}]
+      incr spacing_obstructions
     }
   }
   incr shapes
@@ -84,6 +132,7 @@ foreach net [$block getNets] {
   }
 }
 puts "route_held: $held nets held with $shapes shapes, [dict size $changed] nets to route"
+puts "route_held: $spacing_obstructions obstructions keep the non-default spacing"
 
 # where the changed nets' pins are, before the targets take their place
 set access {}
@@ -135,7 +184,7 @@ puts "route_held: $target_count via targets"
 # as large as the corner spacing exceeds the plain spacing, which the router's plain
 # spacing then keeps clear. Corners within 40 nm of a changed net's pin or target are left
 # free, so that the router can still reach them.
-set corner_margin {M2 2 M3 2 M4 16 M5 16 M6 8}
+set corner_margin {M2 2 M3 2 M4 16 M5 16 M6 8 M7 8}
 set region_margin 1000
 lassign [lindex $access 0] rx1 ry1 rx2 ry2
 foreach box $access {
@@ -197,8 +246,8 @@ close $held_file
 puts "route_held: $obstructions corner obstructions near the change"
 
 # the flow's routing layers and global-route adjustment
-set_global_routing_layer_adjustment M2-M6 0.25
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment $layers 0.25
+set_routing_layers -signal $layers
 global_route -allow_congestion -verbose
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 set markers 0

@@ -1,6 +1,7 @@
-# View of change_image.tcl, run inside the layout viewer
+# Picture of a metal-only change, run inside the layout viewer on the changed database: the
+# changed nets highlighted over the cells and the routing round them
 
-set out $::env(REHEARSAL_OUT)
+set out $::env(METAL_OUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 gui::set_display_controls "*" visible false
