@@ -47,8 +47,8 @@ ci:
 	signoff lock
 	$(MAKE) model
 	$(MAKE) xprop xprop-change change-checks
-	$(MAKE) -j 2 --output-sync=target bench-top ci-flow
-	$(MAKE) -j 2 --output-sync=target bench-tile bench-change
+	$(MAKE) -j 3 --output-sync=target bench-top ci-flow bench-change
+	$(MAKE) bench-tile
 
 ci-flow:
 	bash scripts/ci_tile.sh
@@ -66,7 +66,7 @@ ci-flow:
 # side only read what the stages before them built, and each stage is skipped when its
 # inputs are unchanged.
 SIGNOFF_PARTS := signoff-tile signoff-change scan-shift xprop xprop-change macro-power flat-timing final-checks \
-  change-base-layers
+  change-base-layers change-rtl-base
 SIGNOFF_LOGS := build/signoff/parts
 .PHONY: $(SIGNOFF_PARTS)
 
@@ -93,13 +93,13 @@ signoff:
 	cat $(SIGNOFF_LOGS)/signoff-tile.log; \
 	$(call SIGNOFF_STAMP,signoff-tile ends); \
 	if [ -n "$$(echo $$failed | grep -w -e top-gds -e top-change -e change-synth)" ]; then \
-	  failed="$$failed signoff-change scan-shift macro-power flat-timing final-checks change-base-layers (not run: no changed top)"; \
+	  failed="$$failed signoff-change scan-shift macro-power flat-timing final-checks change-base-layers change-rtl-base (not run: no changed top)"; \
 	  $(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	  $(MAKE) --no-print-directory xprop-change || failed="$$failed xprop-change"; \
 	else \
-	  $(call SIGNOFF_STAMP,signoff-change starts beside scan-shift xprop xprop-change final-checks change-base-layers); \
+	  $(call SIGNOFF_STAMP,signoff-change starts beside scan-shift xprop xprop-change final-checks change-base-layers change-rtl-base); \
 	  $(MAKE) --no-print-directory signoff-change >$(SIGNOFF_LOGS)/signoff-change.log 2>&1 & top_job=$$!; \
-	  for part in scan-shift xprop xprop-change final-checks change-base-layers; do \
+	  for part in scan-shift xprop xprop-change final-checks change-base-layers change-rtl-base; do \
 	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	  done; \
 	  wait $$top_job || failed="$$failed signoff-change"; \

@@ -484,6 +484,63 @@ were checked against the kit's Liberty and the tile's release 1.2 figures. The f
        M1 included.
      - The rehearsal's base-layer and held-layout comparisons, each seen to fail on a moved cell.
 
+Review of the narrow-read change
+================================
+
+The narrow-read change of release 1.3.1 (Salakot-MLSD Specification, Metal revisions) was reviewed from the
+requirements, the change request and release 1.3's routed top alone. Each legal and illegal size and alignment
+was worked through the base decode with the gated inputs, and each moved pin, kept via and new wire through the
+kit's M2 rules and the clock nets' rules. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - A halfword read at 0x002 must be OKAY, but the base decode compares all twelve address bits, so gating
+       only the size would still find no register. A byte read at an unmapped word (0x00D) must stay ERROR.
+     - Serious
+     - Both low address bits reach the decode gated by not_narrow, so a legal narrow read selects its word and
+       an unmapped word stays unmapped. The bench reads every register at every byte and halfword and every
+       unmapped test word at every byte.
+     - ``+test=narrow``; the planted fault ``accepted_misaligned_half``.
+   * - N2
+     - Two pins 54 nm apart on one M2 track that the change puts on different nets keep their base V1 vias, whose
+       M2 line ends then stand 8 nm apart where the layer asks 31 (AO22 A2 on not_narrow beside B2 on the tie
+       net). The router cannot move a kept via and left three markers.
+     - Serious
+     - Such pins share a net: each AO22 used as an AND2 takes B2 with A2. Where a pin lies 54 nm from pins of
+       two other nets (B2 of ``spare_south2_ao220``) the gate is not used. ``held_shapes.py`` checks every pair
+       of via targets before routing.
+     - The target check in the change stage.
+   * - N3
+     - A kept via whose base wire ran on along the track loses that wire with its old net, and its enclosure
+       corner then stands 13 and 18 nm from a held wire's corner, under the 20 nm of convex corners
+       (sign-off's routing check on the first change: ``Corner_Spacing/M2``).
+     - Serious
+     - ``held_shapes.py`` gives each via target an M2 patch on the side, and of the length (23, 37 or 50 nm),
+       that keeps every rule to held wires, cells' M2 pins and other targets, and fails where none does.
+     - Sign-off's routing check on the changed top.
+   * - N4
+     - A held clock net loses its non-default rule, so a new wire may pass the top's trunk or a clock tree's
+       upper levels at the kit's spacing (24 nm on M4) where the rule asks 48 or 72.
+     - Serious
+     - Every shape of a net with a wider rule spacing carries an obstruction wider by the difference while the
+       change is routed, and ``eco/metal/check_clock_spacing.py`` measures every new shape against the rule.
+     - The clock-spacing check, seen to fail on ``tests/cases/narrow_reads/clock_spacing_near.def``.
+   * - N5
+     - Synthesis merged the read-data registers of the ID's set bits into one, so bit 0 cannot take the
+       revision bit from a register of its own, and a second register was not in the group's reach.
+     - Minor
+     - The merged register's next value, ``read_ok & select_id``, excludes every other register's selection,
+       so an XOR2 with bit 0's next value sets bit 0 in an ID read alone.
+     - The bench's ID reads; the RTL comparison of the changed top.
+
 Verification findings
 =====================
 

@@ -287,6 +287,29 @@ Level          Groups  Names
 A change may touch V1 and every metal and via above it. Every layer up to and including M1 is a base layer. A
 change inside the tile changes the hardened tile, and so all sixteen copies.
 
+Metal revision 1 (release 1.3.1)
+================================
+
+Release 1.3.1 is the first metal revision of release 1.3's base layers (Salakot-MLSD Specification, Metal
+revisions). It changes the AHB-Lite slave, and nothing else, with nine spare cells of group ``south2``.
+
+For software:
+
+- ID reads 0x4D4C_0101. ID[31:8] (0x4D4C01) names the design and its base, and ID[7:0] counts metal revisions
+  of that base, 0 in release 1.3 and 1 in release 1.3.1. Boot code should compare ID[31:8] only and take
+  ID[7:0] as the revision.
+- Reads of 8 bits at any byte and of 16 bits at an even address are OKAY and return the whole register, so each
+  byte arrives on its usual lane (a byte read of 0x009 finds ID[15:8] in ``ahb_hrdata[15:8]``). Release 1.3
+  answers them with ERROR. Code that must run on both releases can read ID with a word read first.
+- Writes must still be words at word addresses. A byte or halfword write gets ERROR and has no effect.
+
+For the chip:
+
+- Every base layer, M1 and V0 included, is that of release 1.3, so a die of release 1.3 becomes release 1.3.1
+  with new masks from V1 up. The layers that differ, and by how much, are in run ``metal-rev1-1``.
+- The outline, pins, blockages and LEF are unchanged, and so are the tile's GDS, LEF and timing views. The
+  macro's GDS, netlist, SPEF and Liberty views change, the Liberty only in the timing of the AHB-Lite pins.
+
 Hand-off views
 ==============
 

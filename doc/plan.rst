@@ -690,6 +690,64 @@ round's swap that lands on a hold path below it is taken back. ``scripts/check_c
 clock-network cell's master and connections between the routed and the final database.
 
 
+Metal revisions
+===============
+
+A metal revision changes the function of a released macro on the layers from V1 up, with the spare cells, and
+keeps every base layer of that release (section Base layers). ID[7:0] counts the revisions of one base
+(Salakot-MLSD Interface, register map). The base is rebuilt by the release's own flows from its own sources and
+must equal the release's final DEF of each level byte for byte before a revision is made on it
+(``eco/narrow_reads/base.sha256``). The frozen RTL and scripts stay as they are, and the revision's RTL and bench
+changes are patches that the build applies to a copy.
+
+Revision 1: narrow reads
+------------------------
+
+Release 1.3.1 is revision 1 of release 1.3's base. It answers AHB reads of 8 bits at any byte and of 16 bits at
+an even address with OKAY and the whole register, and its ID reads 0x4D4C_0101 (Salakot-MLSD Interface, change 1).
+
+The base slave decodes the register from ``ahb_haddr[11:0]``, with the low two bits included, and accepts only
+``ahb_hsize`` = 010. The revision leaves that decode alone and shows it a legal narrow read as a word read at the
+word's address. The read is legal and narrow when it is a read, ``ahb_hsize[2:1]`` is 00, and not both
+``ahb_hsize[0]`` and ``ahb_haddr[0]`` are set:
+
+    not_narrow = NAND2(AOI21(hsize[0], haddr[0], hsize[2]), NOR2(hsize[1], hwrite))
+
+Then the decode's loads of ``ahb_haddr[1:0]`` and ``ahb_hsize[1:0]`` move to the same bits gated by it:
+
+    haddr[0]' = haddr[0] & not_narrow      haddr[1]' = haddr[1] & not_narrow
+    hsize[0]' = hsize[0] & not_narrow      hsize[1]' = XNOR2(hsize[1], not_narrow)
+
+A narrow read has ``ahb_hsize[1]`` clear, so the XNOR2 sets it exactly then. ``ahb_hsize[2]`` is already 0 in a
+narrow read and keeps its loads. Writes, word reads and every other fault reach the decode unchanged, so they
+behave as in release 1.3. Synthesis merged the read-data registers of the ID's set bits into one, whose next
+value is ``read_ok & select_id``. No other register is selected in an ID read, so an XOR2 of that value with
+bit 0's next value gives bit 0 the ID's new revision bit.
+
+All nine gates come from group ``south2``, the group nearest the slave, which keeps eight of its 19 cells:
+
+==========================  =========================  ===========================================
+Spare                       Function                   Nearest and farthest cell that it joins
+==========================  =========================  ===========================================
+``spare_south2_aoi210``     first term of not_narrow   18.3 um (``ahb_haddr[0]``'s input buffer),
+                                                       26.4 um
+``spare_south2_nor20``      second term                23.6 um, 26.5 um
+``spare_south2_nand20``     not_narrow                 spares only
+``spare_south2_and20``      ``haddr[0]'``              14.0 um, 17.1 um
+``spare_south2_nand21``     ``haddr[1]'``, inverted    18.1 um
+``spare_south2_inv0``       ``haddr[1]'``              14.0 um, 14.2 um
+``spare_south2_ao221``      ``hsize[0]'`` (A1 & A2)    24.7 um, 25.4 um
+``spare_south2_xnor20``     ``hsize[1]'``              19.9 um, 26.0 um
+``spare_south2_xor20``      ID bit 0                   15.3 um, 28.2 um
+==========================  =========================  ===========================================
+
+The distances are Manhattan, between cell centres (run ``metal-rev1-1``). The first choice for ``haddr[1]'``
+was the group's other AO22. Its B2 input lies 54 nm from both A2 and B1 on one M2 track, and their kept V1 vias
+would put two nets' line ends 17 nm apart where the layer asks 31, so a NAND2 and an inverter took its place.
+The change list (``eco/narrow_reads/changes.txt``) names every pin that moves, and the top's ``top-change``
+stage makes it on the routed base.
+
+
 Budgets
 =======
 

@@ -18,7 +18,8 @@ foreach name {CHECK_BEFORE CHECK_AFTER} {
 
 # Walk from the clock ports through every cell whose input a clock net reaches,
 # stopping at registers and blocks, and give each cell its master and its
-# pins' nets.
+# pins' nets: every pin of a buffer, inverter or clock gate, and the clock pin of
+# a register or block, whose data pins a metal-only change may rewire.
 proc clock_network {file ports} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
@@ -42,14 +43,18 @@ proc clock_network {file ports} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      set sink [expr {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])}]
       set pins {}
-      foreach pin [$inst getITerms] {
+      foreach pin [expr {$sink ? [list $iterm] : [$inst getITerms]}] {
         set pin_net [$pin getNet]
         if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
         lappend pins [[$pin getMTerm] getName] [expr {$pin_net eq "NULL" ? "-" : [$pin_net getName]}]
       }
+      if {$sink && [dict exists $found [$inst getName]]} {
+        lappend pins {*}[lindex [dict get $found [$inst getName]] 1]
+      }
       dict set found [$inst getName] [list [$master getName] [lsort -stride 2 $pins]]
-      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+      if {$sink} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

@@ -8,11 +8,13 @@ patience = 3
 
 [vars]
 power_corner = "TT"
+odb = "build/eco_top/final.odb"
+gds = "build/eco_top/final.gds"
 
 [files]
 synth = "build/eco_top/synth.v"
-odb = "build/eco_top/final.odb"
-gds = "build/eco_top/final.gds"
+odb = "$odb"
+gds = "$gds"
 
 # Every cell, pin and base layer stays as in release 1.3's routed top, whose final DEF the base check holds to
 # its recorded checksum. Only connections and the wires above V0 change.

@@ -14,33 +14,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from held_shapes import WIDTHS, net_rules, rule_layers, wiring  # noqa: E402
-
-
-def lef_vias(path):
-    """Metal rectangles of each via of a technology LEF, in nm about the via's origin."""
-    vias = {}
-    name = layer = None
-    for line in open(path):
-        text = line.strip()
-        match = re.match(r"^VIA (\S+)", text)
-        if match:
-            name = match.group(1)
-            vias[name] = []
-            continue
-        if name is None:
-            continue
-        if text.startswith("END %s" % name):
-            name = None
-            continue
-        match = re.match(r"^LAYER (\S+) ;", text)
-        if match:
-            layer = match.group(1)
-            continue
-        match = re.match(r"^RECT (\S+) (\S+) (\S+) (\S+) ;", text)
-        if match and layer and layer.startswith("M"):
-            vias[name].append((layer, tuple(round(float(value) * 1000) for value in match.groups())))
-    return vias
+from held_shapes import WIDTHS, lef_vias, net_rules, rule_layers, wiring  # noqa: E402
 
 
 def shapes(net, vias):

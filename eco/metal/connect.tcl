@@ -312,10 +312,12 @@ if {[llength $open_pins] > 0} {
       }
     }
   }
+  # a kept via's M2 patch, placed later, may reach 37 nm to either side
   dict for {pin vias} $pin_vias {
     foreach via $vias {
+      lassign $via x y
       lappend near_vias $via
-      lappend near_m2 [via_m2 {*}$via]
+      lappend near_m2 [list [expr {$x - 37}] [expr {$y - 9}] [expr {$x + 37}] [expr {$y + 9}]]
     }
   }
   foreach inst [$block getInsts] {
@@ -330,14 +332,25 @@ if {[llength $open_pins] > 0} {
 # a via inside an open pin: on a vertical M1 strip of the pin, at an M2 track, with its M1
 # enclosure inside the strip, and with an M2 patch to one side for the layer's minimum
 # area (as the router draws them), 18 nm of V1 spacing and M2 spacing to every near shape:
-# 18 nm across the track, which the wires of the next tracks keep exactly, and along it the
-# 31 nm that the layer asks between two line ends. Of the points that qualify, the one with
-# the most free track on its shorter side is taken, since a via boxed in on its track left
-# the router no clean way out.
-proc overlaps {a b} {
+# 18 nm across the track, which the wires of the next tracks keep exactly, along it the 31
+# nm that the layer asks between two line ends, and 20 nm between convex corners. Of the
+# points that qualify, the one with the most free track on its shorter side is taken, since
+# a via boxed in on its track left the router no clean way out.
+proc m2_conflict {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+  set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+  set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+  if {$gap_x < 0 && $gap_y < 0} {
+    return 1
+  }
+  if {$gap_y < 0} {
+    return [expr {$gap_x < 31}]
+  }
+  if {$gap_x < 0} {
+    return [expr {$gap_y < 18}]
+  }
+  return [expr {$gap_x < 20 && $gap_y < 20}]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc new_via {iterm} {
@@ -362,11 +375,10 @@ proc new_via {iterm} {
         if {!$clear} continue
         foreach patch {{-23 -9 0 9} {0 -9 23 9}} {
           lassign $patch dx1 dy1 dx2 dy2
-          set keep_out [list [expr {$x + min($dx1, -14) - 31}] [expr {$y - 27}] \
-            [expr {$x + max($dx2, 14) + 31}] [expr {$y + 27}]]
+          set own [list [expr {$x + min($dx1, -14)}] [expr {$y - 9}] [expr {$x + max($dx2, 14)}] [expr {$y + 9}]]
           set patch_clear 1
           foreach shape $near_m2 {
-            if {[overlaps $keep_out $shape]} {
+            if {[m2_conflict $own $shape]} {
               set patch_clear 0
               break
             }
@@ -424,6 +436,46 @@ foreach name $changed {
   }
 }
 close $targets_file
+
+# M2 pins of the cells near the via targets, with their nets, which a target's M2 patch must keep clear of
+set margin [expr {$dbu / 2}]
+set points {}
+set targets_file [open $out/targets.txt]
+foreach line [split [string trim [read $targets_file]] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 2] in {kept new}} {
+    lappend points [lrange $fields 3 4]
+  }
+}
+close $targets_file
+if {[llength $points] == 0} {
+  error "connect: the change has no via target"
+}
+set xs [lmap point $points {lindex $point 0}]
+set ys [lmap point $points {lindex $point 1}]
+set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+set pins_file [open $out/m2_pins.txt w]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![touches $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
+  set near 0
+  foreach point $points {
+    lassign $point x y
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    foreach rect [pin_rects $iterm M2] {
+      puts $pins_file [join [list [expr {$net eq "NULL" ? "-" : [$net getName]}] {*}$rect] "\t"]
+    }
+  }
+}
+close $pins_file
 
 # The changed nets lose their wires and are listed for the router.
 set names_file [open $out/changed_nets.txt w]

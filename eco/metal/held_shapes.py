@@ -17,6 +17,9 @@ import argparse
 import re
 import sys
 
+# M2 enclosures of the kit's vias that have one (technology LEF), about the via's centre, in nm
+VIA_M2 = {"VIA12": (-14, -9, 14, 9), "VIA23": (-14, -9, 14, 9)}
+
 # default widths of the routing layers in the kit's technology LEF, in nm
 WIDTHS = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
 
@@ -37,6 +40,32 @@ def nets_section(lines):
     if start is None or end is None:
         sys.exit("held_shapes: FAIL no NETS section")
     return start, end
+
+
+def lef_vias(path):
+    """Metal rectangles of each via of a technology LEF, in nm about the via's origin."""
+    vias = {}
+    name = layer = None
+    for line in open(path):
+        text = line.strip()
+        match = re.match(r"^VIA (\S+)", text)
+        if match:
+            name = match.group(1)
+            vias[name] = []
+            continue
+        if name is None:
+            continue
+        if text.startswith("END %s" % name):
+            name = None
+            continue
+        match = re.match(r"^LAYER (\S+) ;", text)
+        if match:
+            layer = match.group(1)
+            continue
+        match = re.match(r"^RECT (\S+) (\S+) (\S+) (\S+) ;", text)
+        if match and layer and layer.startswith("M"):
+            vias[name].append((layer, tuple(round(float(value) * 1000) for value in match.groups())))
+    return vias
 
 
 def rule_layers(lines):
@@ -160,11 +189,13 @@ def main():
     parser.add_argument("--targets", required=True, help="via points of the changed nets")
     parser.add_argument("--held", required=True, help="held shapes, written")
     parser.add_argument("--targets-out", required=True, help="via points with the base patches, written")
+    parser.add_argument("--m2-pins", required=True, help="M2 pins near the targets, from connect.tcl")
     args = parser.parse_args()
 
     names = {line.strip() for line in open(args.nets) if line.strip()}
     changed = wiring(open(args.changed).read().split("\n"))
     shapes = 0
+    held_m2 = []
     with open(args.held, "w") as held:
         for name, net in changed.items():
             if name in names:
@@ -173,10 +204,16 @@ def main():
                 continue
             for layer, box in net["segments"]:
                 held.write("S\t%s\t%s\t%d\t%d\t%d\t%d\n" % ((name, layer) + box))
+                if layer == "M2":
+                    held_m2.append((name, box))
             for layer, x, y, (dx1, dy1, dx2, dy2) in net["patches"]:
                 held.write("S\t%s\t%s\t%d\t%d\t%d\t%d\n" % (name, layer, x + dx1, y + dy1, x + dx2, y + dy2))
+                if layer == "M2":
+                    held_m2.append((name, (x + dx1, y + dy1, x + dx2, y + dy2)))
             for via, x, y in net["vias"]:
                 held.write("V\t%s\t%s\t%d\t%d\n" % (name, via, x, y))
+                if via in VIA_M2:
+                    held_m2.append((name, tuple(a + b for a, b in zip((x, y, x, y), VIA_M2[via]))))
             shapes += len(net["segments"]) + len(net["patches"]) + len(net["vias"])
     print("held_shapes: %d shapes of %d held nets" % (shapes, len(changed) - len(names & set(changed))))
 
@@ -210,48 +247,111 @@ def main():
                 sys.exit("held_shapes: FAIL unparsed target line: %s" % line.rstrip())
             out.write("\t".join(fields) + "\n")
     print("held_shapes: %d kept vias, %d with an M2 patch or wire of the base" % (kept, with_patches))
-    check_targets(args.targets_out)
-
-
-def check_targets(path):
-    """Fail where the M2 of two via targets of different nets, enclosure and patch, breaks the layer's spacing.
-
-    The vias stay where the base had them, so two pins side by side that the change puts on different nets can
-    leave their enclosures on one track closer than the 31 nm that M2 asks between two line ends. The router
-    cannot move them, so the change list must join such pins or pick other ones."""
-    boxes = []
-    for line in open(path):
+    for line in open(args.m2_pins):
         fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5:
+            sys.exit("held_shapes: FAIL unparsed M2 pin line: %s" % line.rstrip())
+        held_m2.append((fields[0], tuple(int(value) for value in fields[1:])))
+    place_patches(args.targets_out, held_m2)
+
+
+def m2_conflict(a, b):
+    """Why two M2 boxes of different nets break the layer's rules, or None."""
+    gap_x = max(b[0] - a[2], a[0] - b[2])
+    gap_y = max(b[1] - a[3], a[1] - b[3])
+    if gap_x < 0 and gap_y < 0:
+        return "overlapping"
+    if gap_y < 0 and gap_x < 31:
+        return "%d nm apart along the track, under the 31 nm between line ends" % gap_x
+    if gap_x < 0 and gap_y < 18:
+        return "%d nm apart across the track, under 18 nm" % gap_y
+    if gap_x >= 0 and gap_y >= 0 and gap_x < 20 and gap_y < 20:
+        return "%d and %d nm apart at their corners, under the 20 nm of convex corners" % (gap_x, gap_y)
+    return None
+
+
+def place_patches(path, held_m2):
+    """Give each via target an M2 patch side that keeps the layer's spacing to every other net's M2.
+
+    A kept via's patch first takes the side of the base's wire and a new via's the side that connect.tcl chose.
+    Where that patch, or the enclosure itself, comes too near a held wire, a cell's M2 pin or another target of a
+    different net, the other side is tried, and then longer patches of 37 and 50 nm, which can reach under a
+    held wire so that its corner faces an edge. The vias stay where they are, so where no patch is clean the
+    change list must join such pins or pick other ones. The targets file is rewritten with the patches taken."""
+    lines = [line.rstrip("\n").split("\t") for line in open(path)]
+    targets = []
+    for index, fields in enumerate(lines):
         if fields[2] not in ("kept", "new"):
             continue
+        if len(fields) not in (5, 9):
+            sys.exit("held_shapes: FAIL target with more than one patch: %s" % "\t".join(fields))
         x, y = int(fields[3]), int(fields[4])
-        x1, y1, x2, y2 = x - 14, y - 9, x + 14, y + 9
-        for index in range(5, len(fields), 4):
-            dx1, dy1, dx2, dy2 = (int(value) for value in fields[index:index + 4])
-            x1, y1, x2, y2 = min(x1, x + dx1), min(y1, y + dy1), max(x2, x + dx2), max(y2, y + dy2)
-        boxes.append((fields[0], fields[1], (x1, y1, x2, y2)))
-    conflicts = 0
-    for index, (net_a, pin_a, a) in enumerate(boxes):
-        for net_b, pin_b, b in boxes[index + 1:]:
-            if net_a == net_b:
+        first = tuple(int(value) for value in fields[5:9]) if len(fields) == 9 else (-23, -9, 0, 9)
+        left = first[0] < 0
+        sides = [first]
+        for length in (23, 37, 50):
+            for to_left in (left, not left):
+                side = (-length, -9, 0, 9) if to_left else (0, -9, length, 9)
+                if side not in sides:
+                    sides.append(side)
+        targets.append({"index": index, "net": fields[0], "pin": fields[1], "x": x, "y": y, "sides": sides})
+
+    def box(target, side):
+        x, y = target["x"], target["y"]
+        return (min(x - 14, x + side[0]), y - 9, max(x + 14, x + side[2]), y + 9)
+
+    near = {id(target): [(net, shape) for net, shape in held_m2 if net != target["net"]
+                         and shape[0] < target["x"] + 100 and shape[2] > target["x"] - 100
+                         and shape[1] < target["y"] + 100 and shape[3] > target["y"] - 100] for target in targets}
+    chosen = {}
+    failures = 0
+    for target in targets:
+        reasons = []
+        for side in target["sides"]:
+            mine = box(target, side)
+            reason = None
+            for net, shape in near[id(target)]:
+                reason = m2_conflict(mine, shape)
+                if reason:
+                    reason = "%s of %s" % (reason, net)
+                    break
+            if not reason:
+                for other in targets:
+                    if other["net"] == target["net"]:
+                        continue
+                    other_box = box(other, chosen.get(id(other), other["sides"][0]))
+                    reason = m2_conflict(mine, other_box)
+                    if reason:
+                        reason = "%s of the target %s" % (reason, other["pin"])
+                        break
+            if not reason:
+                chosen[id(target)] = side
+                break
+            reasons.append(reason)
+        if id(target) not in chosen:
+            failures += 1
+            print("held_shapes: the via of %s (%s) has no clean patch: %s" % (target["pin"], target["net"],
+                                                                             "; ".join(reasons)))
+            chosen[id(target)] = target["sides"][0]
+        elif chosen[id(target)] != target["sides"][0]:
+            print("held_shapes: the via of %s takes its patch on the other side (%s)" % (target["pin"], reasons[0]))
+    for index, target in enumerate(targets):
+        for other in targets[index + 1:]:
+            if other["net"] == target["net"]:
                 continue
-            gap_x = max(b[0] - a[2], a[0] - b[2])
-            gap_y = max(b[1] - a[3], a[1] - b[3])
-            if gap_x < 0 and gap_y < 0:
-                reason = "overlap"
-            elif gap_y < 0 and gap_x < 31:
-                reason = "%d nm apart along the track, under the 31 nm between line ends" % gap_x
-            elif gap_x < 0 and gap_y < 18:
-                reason = "%d nm apart across the track, under 18 nm" % gap_y
-            elif gap_x >= 0 and gap_y >= 0 and gap_x ** 2 + gap_y ** 2 < 18 ** 2:
-                reason = "%d and %d nm apart at their corners" % (gap_x, gap_y)
-            else:
-                continue
-            conflicts += 1
-            print("held_shapes: the vias of %s (%s) and %s (%s) are %s" % (pin_a, net_a, pin_b, net_b,
-                                                                        reason if reason != "overlap" else "overlapping"))
-    if conflicts:
-        sys.exit("held_shapes: FAIL %d pairs of via targets on different nets too close on M2" % conflicts)
+            reason = m2_conflict(box(target, chosen[id(target)]), box(other, chosen[id(other)]))
+            if reason:
+                failures += 1
+                print("held_shapes: the vias of %s (%s) and %s (%s) are %s" % (target["pin"], target["net"],
+                                                                          other["pin"], other["net"], reason))
+    if failures:
+        sys.exit("held_shapes: FAIL %d via targets break the M2 spacing" % failures)
+    for target in targets:
+        fields = lines[target["index"]][:5] + [str(value) for value in chosen[id(target)]]
+        lines[target["index"]] = fields
+    with open(path, "w") as out:
+        for fields in lines:
+            out.write("\t".join(fields) + "\n")
 
 
 if __name__ == "__main__":

@@ -145,6 +145,7 @@ foreach name [dict keys $changed] {
 
 # targets: a block pin on the M2 enclosure of each kept or new via, in place of the M1 pin
 set m2 [[ord::get_db_tech] findLayer M2]
+set free {}
 set target_count 0
 set targets_file [open $out/targets_patched.txt]
 foreach line [split [string trim [read $targets_file]] "\n"] {
@@ -154,12 +155,16 @@ foreach line [split [string trim [read $targets_file]] "\n"] {
   if {$net eq "NULL" || ![dict exists $changed $name]} {
     error "route_held: target of $name, which is not a changed net"
   }
-  if {$kind eq "pin"} continue
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if {$kind eq "pin"} {
+    set box [$iterm getBBox]
+    lappend free [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    continue
+  }
   if {$kind ni {kept new}} {
     error "route_held: unparsed target line: $line"
   }
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
@@ -168,6 +173,7 @@ foreach line [split [string trim [read $targets_file]] "\n"] {
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin $m2 [expr {$x - 14}] [expr {$y - 9}] [expr {$x + 14}] [expr {$y + 9}]
   lappend access [list [expr {$x - 23}] [expr {$y - 9}] [expr {$x + 23}] [expr {$y + 9}]]
+  lappend free [list [expr {$x - 50}] [expr {$y - 9}] [expr {$x + 50}] [expr {$y + 9}]]
   foreach {dx1 dy1 dx2 dy2} [lrange $fields 5 end] {
     odb::dbBox_create $bpin $m2 [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
   }
@@ -178,12 +184,16 @@ close $targets_file
 puts "route_held: $target_count via targets"
 
 # Corner spacing: the router keeps the kit's convex-corner spacing (20 nm on M2 and M3, 40
-# nm on M4 to M6) between its own wires but not against the held shapes, whose corners it
+# nm on M4 to M7) between its own wires but not against the held shapes, whose corners it
 # passed at the plain spacing in a first trial (three M3 corners in sign-off's routing
 # check). Each corner of a held shape near the change therefore gets a small obstruction,
 # as large as the corner spacing exceeds the plain spacing, which the router's plain
-# spacing then keeps clear. Corners within 40 nm of a changed net's pin or target are left
-# free, so that the router can still reach them.
+# spacing then keeps clear. Corners within 40 nm of a via target or of a cell pin that the
+# router reaches itself are left free: on M2 an obstruction there stands within the plain
+# spacing of the fixed pin and leaves markers that no route can mend, and on M3 it left the
+# top's change with 12 to 31 markers after 24 passes, where the free corners gave none.
+# held_shapes.py has placed the targets' patches clear of every held corner, and sign-off's
+# routing check judges the corners that stay free.
 set corner_margin {M2 2 M3 2 M4 16 M5 16 M6 8 M7 8}
 set region_margin 1000
 lassign [lindex $access 0] rx1 ry1 rx2 ry2
@@ -195,8 +205,8 @@ foreach box $access {
   set ry2 [expr {max($ry2, $y2 + $region_margin)}]
 }
 proc near_access {x y} {
-  upvar access access
-  foreach box $access {
+  upvar free free
+  foreach box $free {
     lassign $box x1 y1 x2 y2
     if {$x > $x1 - 40 && $x < $x2 + 40 && $y > $y1 - 40 && $y < $y2 + 40} {
       return 1
@@ -205,6 +215,7 @@ proc near_access {x y} {
   return 0
 }
 set obstructions 0
+set guarded 0
 set corners [dict create]
 set held_file [open $out/held.txt]
 while {[gets $held_file line] >= 0} {
@@ -243,7 +254,28 @@ while {[gets $held_file line] >= 0} {
   }
 }
 close $held_file
-puts "route_held: $obstructions corner obstructions near the change"
+
+# corners that check_corners.py found too near a changed wire in an earlier round, guarded
+# whatever their distance to a target
+if {[file exists $out/guarded_corners.txt]} {
+  set guarded_file [open $out/guarded_corners.txt]
+  foreach line [split [string trim [read $guarded_file]] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 3 || ![dict exists $corner_margin [lindex $line 0]]} {
+      error "route_held: unparsed guarded corner: $line"
+    }
+    lassign $line layer cx cy
+    if {[dict exists $corners "$layer $cx $cy"]} continue
+    dict set corners "$layer $cx $cy" 1
+    set margin [dict get $corner_margin $layer]
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$cx - $margin}] [expr {$cy - $margin}] \
+      [expr {$cx + $margin}] [expr {$cy + $margin}]
+    incr obstructions
+    incr guarded
+  }
+  close $guarded_file
+}
+puts "route_held: $obstructions corner obstructions near the change, $guarded of them guarded after an earlier round"
 
 # the flow's routing layers and global-route adjustment
 set_global_routing_layer_adjustment $layers 0.25

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The changed top with one cell moved: the held-layout check, the base-layer comparison and the
-# spare check must each fail on it, or on the changed top with no spare listed as used
+# Bad inputs for the checks of a metal-only change, each of which must fail: the held-layout check and the
+# base-layer comparison on the changed top with one cell moved, the spare check on the changed top with no
+# spare listed as used, and the clock-network check on the changed top with one register on another clock net
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -34,6 +35,16 @@ if CHECK_DB=$build/final.odb CHECK_PLACED=$top/place.odb CHECK_USED=$out/no_spar
   failures+=("the spare check passed connected spares that no list names")
 fi
 grep -m 3 'FAIL' "$out/spares.txt" || true
+
+METAL_DB=$build/final.odb METAL_OUT_DB=$out/reclocked.odb METAL_CELL='u_ahb_slave.hrdata\[0\]$_SDFF_PN0_' \
+  METAL_CLOCK_FROM='u_enable_fabric.enable$_SDFF_PN0_' \
+  openroad -no_init -no_splash -exit eco/metal/reclock_cell.tcl > "$out/reclock.log" 2>&1
+grep '^reclock_cell:' "$out/reclock.log"
+if CHECK_BEFORE=$top/route.odb CHECK_AFTER=$out/reclocked.odb CHECK_CLOCKS="clk hclk" \
+    openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_network.tcl > "$out/clock_network.txt" 2>&1; then
+  failures+=("the clock-network check passed a register moved to another clock net")
+fi
+grep -m 3 'FAIL' "$out/clock_network.txt" || true
 
 for failure in "${failures[@]}"; do
   echo "moved_cell: FAIL $failure"

@@ -25,14 +25,15 @@ design["files"] = [out + "/rtl/mlsd_tile_output_buffer.sv" if name == "rtl/mlsd_
 json.dump(design, open(out + "/mlsd_tile.json", "w"), indent=2)
 PYTHON
 
-# the change on metal: new connections and via points on a copy of the routed tile, the
+# the change on metal: the change list's connections on a copy of the routed tile, the
 # changed nets routed alone with every other net held, their wiring spliced into the
 # changed DEF, and the changed tile's database, netlist and timing
-REHEARSAL_BASE=$base/final.odb REHEARSAL_OUT=$out \
-  openroad -no_init -no_splash -exit -log "$out/metal_change.log" eco/rehearsal/metal_change.tcl > /dev/null
+METAL_BASE=$base/final.odb METAL_OUT=$out METAL_CHANGES=eco/rehearsal/changes.txt \
+  openroad -no_init -no_splash -exit -log "$out/metal_change.log" eco/metal/connect.tcl > /dev/null
+echo spare_g01_and20 > "$out/changed_cell.txt"
 python3 eco/metal/held_shapes.py --changed "$out/unrouted.def" --base "$base/final.def" \
   --nets "$out/changed_nets.txt" --targets "$out/targets.txt" --held "$out/held.txt" \
-  --targets-out "$out/targets_patched.txt"
+  --targets-out "$out/targets_patched.txt" --m2-pins "$out/m2_pins.txt"
 METAL_OUT=$out METAL_LAYERS=M2-M6 \
   openroad -no_init -no_splash -threads 8 -exit -log "$out/route_held.log" eco/metal/route_held.tcl > /dev/null
 python3 eco/metal/splice_def.py --changed "$out/unrouted.def" --routed "$out/routed_scratch.def" \
@@ -42,7 +43,7 @@ REHEARSAL_OUT=$out \
 METAL_OUT=$out QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit eco/rehearsal/change_image.tcl > "$out/change_image.log" 2>&1
 [ -s "$out/change.png" ] || failures_image=1
-grep -h -E '^(rehearsal|route_held):' "$out/metal_change.log" "$out/route_held.log" "$out/timing.log"
+grep -h -E '^(connect|route_held|rehearsal):' "$out/metal_change.log" "$out/route_held.log" "$out/timing.log"
 failures=()
 if [ -n "${failures_image:-}" ]; then
   failures+=("no picture of the change")

@@ -12,11 +12,16 @@ CHANGE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 TILE_VIEWS=$(abspath $(TILE_VIEWS)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(CHANGE_RTL))"
 CHANGE_SYNTH_RESULTS := $(CHANGE_BUILD)/orfs/results/asap7/mlsd_top/base
 
-.PHONY: base-check change-sources change-synth top-change change-base-layers change-checks signoff-change
+.PHONY: base-check change-sources change-synth top-change change-base-layers change-rtl-base change-checks signoff-change
 
-# release 1.3's final DEFs of both levels, byte for byte
-base-check: top-final tile-final
+# release 1.3's final DEFs of both levels, byte for byte, and the geometry of its tile's GDS, whose file
+# carries the date it was written (both from run clean-signoff-7)
+BASE_TILE_GDS_DIGEST := f38761733a66c8a14598d69eae9f4446e68a6fd8ee0ef8871e18084e86594776
+
+base-check: top-final tile-gds
 	sha256sum --check --strict $(CHANGE_DIR)/base.sha256
+	$${PYTHON_EXE:?needs the Python with the klayout module} scripts/gds_digest.py --gds $(TILE_BUILD)/final.gds \
+	  --expect $(BASE_TILE_GDS_DIGEST)
 
 # the RTL and benches with the change's patches, in a copy
 change-sources:
@@ -45,6 +50,15 @@ change-base-layers: top-change
 	$${PYTHON_EXE:?needs the Python with the klayout module} scripts/compare_base_layers.py \
 	  --base $(TOP_BUILD)/final.gds --changed $(CHANGE_BUILD)/final.gds --top mlsd_top
 	bash $(CHANGE_DIR)/moved_cell.sh
+
+# sign-off's comparison of the changed RTL with the base top must fail on exactly the registers that the change
+# reaches; on the changed top it finds no difference, so the same script must fail there
+change-rtl-base: top-change change-sources
+	bash $(CHANGE_DIR)/rtl_against_base.sh $(TOP_BUILD)/final.odb build/signoff/change_rtl_base
+	if bash $(CHANGE_DIR)/rtl_against_base.sh $(CHANGE_BUILD)/final.odb build/signoff/change_rtl_changed; then \
+	  echo "change-rtl-base: FAIL the check passed on the changed top"; exit 1; \
+	fi
+	@echo "change-rtl-base: PASS, and the check fails on the changed top as it must"
 
 # the change's own checks on bad inputs, which each must fail
 change-checks:

@@ -22,15 +22,32 @@ export METAL_BASE=$base/final.odb METAL_OUT=$work METAL_CHANGES=$changes METAL_L
 openroad -no_init -no_splash -exit -log "$work/connect.log" eco/metal/connect.tcl > /dev/null
 python3 eco/metal/held_shapes.py --changed "$work/unrouted.def" --base "$base/final.def" \
   --nets "$work/changed_nets.txt" --targets "$work/targets.txt" --held "$work/held.txt" \
-  --targets-out "$work/targets_patched.txt"
-openroad -no_init -no_splash -threads 8 -exit -log "$work/route_held.log" eco/metal/route_held.tcl > /dev/null
-grep -h -E '^(connect|route_held):' "$work/connect.log" "$work/route_held.log"
-if ! grep -q '^route_held: 0 router markers' "$work/route_held.log"; then
-  echo "metal_change: FAIL the router left markers ($work/route_drc.rpt)"
-  exit 1
-fi
-python3 eco/metal/splice_def.py --changed "$work/unrouted.def" --routed "$work/routed_scratch.def" \
-  --nets "$work/changed_nets.txt" --targets "$work/targets_patched.txt" --out "$work/final.def"
+  --targets-out "$work/targets_patched.txt" --m2-pins "$work/m2_pins.txt"
+grep -h -E '^connect:' "$work/connect.log"
+
+# The router keeps the corner spacing to held shapes only where an obstruction guards the
+# corner, and corners beside the via targets stay free. A round that leaves a corner
+# marker beside the change is routed again with that corner guarded.
+: > "$work/guarded_corners.txt"
+for round in 1 2 3; do
+  openroad -no_init -no_splash -threads 8 -exit -log "$work/route_held.log" eco/metal/route_held.tcl > /dev/null
+  grep -h -E '^route_held:' "$work/route_held.log"
+  if ! grep -q '^route_held: 0 router markers' "$work/route_held.log"; then
+    echo "metal_change: FAIL the router left markers ($work/route_drc.rpt)"
+    exit 1
+  fi
+  python3 eco/metal/splice_def.py --changed "$work/unrouted.def" --routed "$work/routed_scratch.def" \
+    --nets "$work/changed_nets.txt" --targets "$work/targets_patched.txt" --out "$work/final.def"
+  if "$PYTHON_EXE" eco/metal/check_corners.py --def "$work/final.def" --nets "$work/changed_nets.txt" \
+      --lef "$tech_lef" --corners-out "$work/guarded_corners.txt" | tee "$work/corners_$round.txt"; then
+    break
+  fi
+  if [ "$round" -eq 3 ]; then
+    echo "metal_change: FAIL corner markers beside the change after three rounds"
+    exit 1
+  fi
+  echo "metal_change: round $round left corner markers; routing again with those corners guarded"
+done
 
 # held layout and clock spacing, before anything is written beside the base
 python3 eco/metal/check_held.py --base "$base/final.def" --changed "$work/final.def" \

@@ -14,6 +14,19 @@ The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
+**Release 1.3.1 is in progress** and has no release commit yet: the head makes the narrow-read change on
+release 1.3's base layers, but the release's single `make signoff` from a clean checkout has not run. Revision 1
+of release 1.3's base (specification, Metal revisions) answers AHB-Lite reads of 8 bits at any byte and of 16
+bits at an even address with OKAY and the whole register, and its ID reads 0x4D4C_0101 (interface, Changes). The
+frozen RTL and flows stay as release 1.3 has them. The RTL and bench changes are patches in `eco/narrow_reads`,
+applied to a copy, and the change is the top's `top-change` stage on the routed base, from a committed change
+list that moves 35 pins onto nine spares of group `south2` (`runs/metal-rev1-1.rst`). `make signoff` now
+rebuilds release 1.3's base, holds its final DEFs and its tile's GDS to release 1.3's, makes the change and
+signs off the changed top with its own configuration (`signoff/mlsd_top_narrow_reads.toml`, with a `[frozen]`
+table on the base). On release 1.3's rebuilt base (a copy of `clean-signoff-7`'s build), every base layer of the
+changed top, M1 and V0 included, equals the base's, and the stage, its checks and the sign-off of the changed
+top are in `runs/metal-rev1-1.rst`.
+
 **Release 1.3** is commit 1186038 (`runs/release-1-3.rst`). **The design is not signed off**: the tile has
 SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
 n-wells inside the sixteen tiles as untapped although every one holds taps (`runs/wells-1.rst`,
