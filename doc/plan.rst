@@ -659,7 +659,8 @@ M1. A change is therefore routed in three steps (``eco/metal``, from a change li
 1. On a copy of the routed database, the change reconnects pins only. Every V1 via of the base stays where it
    is, and a pin that moves to another net takes its via with it. A pin that had none, an open spare output,
    gets one on a vertical strip of its M1, at an M2 track, with the enclosure inside the strip and clear of
-   every V1 via and M2 shape near it.
+   every V1 via and M2 shape near it. The change list may also move a base via whose enclosure lies wholly
+   inside its pin's M1, since that via drew no M1 of its own.
 2. In a scratch session read from the DEF, every net that the change does not touch becomes a special net with
    its wires, vias and patches as special shapes, which the routers leave alone. Each changed net's M1 pins
    become block pins on the M2 enclosures of their vias, with the M2 patch that the layer's minimum area asks
@@ -673,7 +674,10 @@ M1. A change is therefore routed in three steps (``eco/metal``, from a change li
    need the same net, and the change list is checked for it before routing.
 3. The changed nets' wiring, with their vias, is spliced into the changed DEF. Every cell, block pin, supply
    and unchanged net stays as it was, entry for entry, and the base layers of the changed GDS equal the
-   base's. The changed wires are then measured against every clock net's shapes for its rule's spacing.
+   base's. The changed wires are then measured against every clock net's shapes for its rule's spacing, and
+   the kit's corner-to-corner rule on M2 and M3 is applied round the change as the DRC deck writes it. A held
+   corner that it names is guarded by an obstruction and the changed nets are routed again, up to three
+   rounds.
 
 
 Timing ECO
@@ -724,7 +728,7 @@ behave as in release 1.3. Synthesis merged the read-data registers of the ID's s
 value is ``read_ok & select_id``. No other register is selected in an ID read, so an XOR2 of that value with
 bit 0's next value gives bit 0 the ID's new revision bit.
 
-All nine gates come from group ``south2``, the group nearest the slave, which keeps eight of its 19 cells:
+All nine gates come from group ``south2``, the group nearest the slave, which keeps ten of its 19 cells:
 
 ==========================  =========================  ===========================================
 Spare                       Function                   Nearest and farthest cell that it joins
@@ -743,7 +747,9 @@ Spare                       Function                   Nearest and farthest cell
 
 The distances are Manhattan, between cell centres (run ``metal-rev1-1``). The first choice for ``haddr[1]'``
 was the group's other AO22. Its B2 input lies 54 nm from both A2 and B1 on one M2 track, and their kept V1 vias
-would put two nets' line ends 17 nm apart where the layer asks 31, so a NAND2 and an inverter took its place.
+would put two nets' line ends 17 nm apart where the layer asks 31, so the group's second NAND2 and an inverter
+take its place. The base via of that NAND2's B input lies under the end of a held M3 wire, and the change list
+moves it higher on the pin's M1 strip, which the base's via did not leave.
 The change list (``eco/narrow_reads/changes.txt``) names every pin that moves, and the top's ``top-change``
 stage makes it on the routed base.
 

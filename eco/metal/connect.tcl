@@ -10,7 +10,9 @@
 #
 # A line of the change list is "<instance> <pin> <net>" and moves the pin to the net. The
 # net is a net of the base, a new net whose name starts with eco_, or "<instance>/<pin>"
-# for the base's net on that pin. Text after # is a comment.
+# for the base's net on that pin. "<instance> <pin> via" moves the pin's V1 via instead, to
+# another point of the pin, where the base's via lies wholly inside the pin's M1 and so
+# drew no M1 of its own. Text after # is a comment.
 
 set base $::env(METAL_BASE)
 set out $::env(METAL_OUT)
@@ -35,6 +37,7 @@ proc pin_iterm {inst_name pin_name} {
 
 # change list, with every net reference resolved on the base before anything moves
 set moves {}
+set via_moves {}
 set list_file [open $change_list]
 set number 0
 while {[gets $list_file line] >= 0} {
@@ -48,6 +51,10 @@ while {[gets $list_file line] >= 0} {
   }
   lassign $fields inst_name pin_name target
   set iterm [pin_iterm $inst_name $pin_name]
+  if {$target eq "via"} {
+    lappend via_moves $iterm
+    continue
+  }
   if {[regexp {^(.+)/([^/]+)$} $target -> ref_inst ref_pin]} {
     set net [[pin_iterm $ref_inst $ref_pin] getNet]
     if {$net eq "NULL"} {
@@ -185,6 +192,34 @@ foreach name $changed {
       error "connect: the via at $via of $name lands on $owners pins"
     }
   }
+}
+
+# vias that the change list moves: each must lie wholly inside its pin's M1
+set moved_vias {}
+foreach iterm $via_moves {
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {[$iterm getNet] eq "NULL" || [lsearch -exact $changed [[$iterm getNet] getName]] < 0} {
+    error "connect: $pin moves its via but is on no net that the change reroutes"
+  }
+  if {![dict exists $pin_vias $pin]} {
+    error "connect: $pin has no via to move"
+  }
+  foreach via [dict get $pin_vias $pin] {
+    set inside 0
+    foreach rect [pin_rects $iterm M1] {
+      lassign [via_m1 {*}$via] x1 y1 x2 y2
+      lassign $rect px1 py1 px2 py2
+      if {$x1 >= $px1 && $x2 <= $px2 && $y1 >= $py1 && $y2 <= $py2} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      error "connect: the via of $pin at $via draws M1 outside the pin, so it cannot move"
+    }
+    lappend moved_vias $via
+    puts "connect: the via of $pin at $via moves"
+  }
+  dict unset pin_vias $pin
 }
 
 # rewiring
@@ -350,11 +385,23 @@ proc m2_conflict {a b} {
   if {$gap_x < 0} {
     return [expr {$gap_y < 18}]
   }
-  return [expr {$gap_x < 20 && $gap_y < 20}]
+  if {hypot($gap_x, $gap_y) < 20} {
+    return 1
+  }
+  # end-of-line keep-out ahead of either end of the first box: 31 nm ahead, 12.5 nm aside
+  foreach x [list $bx1 $bx2] {
+    foreach y [list $by1 $by2] {
+      set ahead [expr {($ax2 < $x && $x < $ax2 + 31) || ($ax1 - 31 < $x && $x < $ax1)}]
+      if {$ahead && $ay1 - 12.5 < $y && $y < $ay2 + 12.5} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc new_via {iterm} {
-  upvar near_vias near_vias near_m2 near_m2 row_height row_height
+  upvar near_vias near_vias near_m2 near_m2 row_height row_height moved_vias moved_vias
   set best ""
   foreach rect [pin_rects $iterm M1] {
     lassign $rect x1 y1 x2 y2
@@ -365,7 +412,7 @@ proc new_via {iterm} {
         set y [expr {$row * $row_height + $offset}]
         if {$y - 11 < $y1 || $y + 11 > $y2} continue
         set clear 1
-        foreach via $near_vias {
+        foreach via [concat $near_vias $moved_vias] {
           lassign $via vx vy
           if {abs($vx - $x) < 36 && abs($vy - $y) < 36} {
             set clear 0

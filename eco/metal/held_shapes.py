@@ -265,8 +265,14 @@ def m2_conflict(a, b):
         return "%d nm apart along the track, under the 31 nm between line ends" % gap_x
     if gap_x < 0 and gap_y < 18:
         return "%d nm apart across the track, under 18 nm" % gap_y
-    if gap_x >= 0 and gap_y >= 0 and gap_x < 20 and gap_y < 20:
+    if gap_x >= 0 and gap_y >= 0 and gap_x ** 2 + gap_y ** 2 < 20 ** 2:
         return "%d and %d nm apart at their corners, under the 20 nm of convex corners" % (gap_x, gap_y)
+    # end-of-line keep-out of the target's two ends (LEF58_EOLKEEPOUT on M2: 31 nm ahead, 12.5 nm aside)
+    for x in (b[0], b[2]):
+        for y in (b[1], b[3]):
+            ahead = (a[2] < x < a[2] + 31) or (a[0] - 31 < x < a[0])
+            if ahead and a[1] - 12.5 < y < a[3] + 12.5:
+                return "a corner at %d %d in the keep-out ahead of a line end" % (x, y)
     return None
 
 

@@ -227,9 +227,10 @@ Weaknesses found and not yet mended:
   lever of the power review (skew target, leaf fanout, buffer sizes) was not tried.
 - Power is measured on tile 0, which every beat passes, so the spine's saving in the northern tiles is not in
   the macro's figure.
-- The rehearsal (`runs/rehearsal-2.rst`) holds the clock nets with their shapes but does not enforce their
-  non-default rule's double spacing against the new wires, only the kit's rules; its comparison of the changed
-  RTL with the base netlist fails as it must but names 133 registers where one can differ, which was not traced.
+- The tile rehearsal's comparison of the changed RTL with the base netlist fails as it must but names 133
+  registers (`u_bmu.distance_q` among them) where one can differ, which was not traced. The top's change,
+  which the same comparison judges, names exactly the three that it can reach (`runs/metal-rev1-1.rst`). The
+  clock nets' non-default spacing is now kept and checked for every change (`eco/metal`).
 - The hand-off read-back of the tile reads hold at FF 0.8 ps better than sign-off (+11.5 against +10.7 ps,
   `runs/handoff-4.rst`); release 1.2's agreed within 0.1 ps. Not traced.
 
@@ -292,8 +293,11 @@ inputs of the northern tiles about 52 ps optimistic at the 133 ps slew of the wi
     bash .ci/run
 
 `.ci/run` installs what the checks use and calls `make ci`, which runs `signoff lock`, the model's unit tests
-and vector check, a four-state Icarus simulation (`make xprop`), the bench, mutants and coverage at each level
-(`signoff run --only lock,design,bench,mutants,coverage`), the tile's flow through placement with its
+and vector check, a four-state Icarus simulation of the base RTL and of the changed RTL (`make xprop`,
+`make xprop-change`), the clock-spacing check of a metal change on a wire too near and one just clear
+(`make change-checks`), the bench, mutants and coverage at each level (`signoff run --only
+lock,design,bench,mutants,coverage`), the same with the six planted faults of the narrow-read rule on the
+changed RTL (`make bench-change`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
 placed tile and the placed top, and the top's floorplan and scan checks. It took 16 min 13 s from a clean clone
 of cd25c13 on 15 cores, with an empty home, `CI=true` and the release run's tile build beside it (11 min 14 s
@@ -311,8 +315,17 @@ for 96ce457).
   beside the top's build, the top's beside the scan, X and layout checks, the macro's power after both, and flat
   timing alone, since its two sessions take up to 14 GB each. No SDC of the project limits clock-path slew, so no own clock-slew check runs; the kit's 60 ps
   limit at TT is judged by `signoff`.
+- Since the narrow-read change, `make signoff` also holds release 1.3's rebuilt base to its final DEFs and its
+  tile's GDS (`make base-check`), makes the change on the routed top (`make top-change`, stage script
+  `flow/mlsd_top/metal_change.sh` on the change list `eco/narrow_reads/changes.txt`), synthesizes the changed
+  RTL as sign-off's reference (`make change-synth`), signs off the changed top (`make signoff-change`), and runs
+  the own checks on the changed top: the base-layer comparison with the moved-cell, unlisted-spare and
+  reclocked-register bad inputs (`make change-base-layers`), and sign-off's RTL comparison of the changed RTL
+  with the base top, which must name the slave's read data and response alone (`make change-rtl-base`).
+  `make signoff-top` still signs off the base top alone.
 - `make handoff` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both
-  levels into `build/handoff` and reads each back (`doc/integration.rst`).
+  levels into `build/handoff` and reads each back (`doc/integration.rst`); the top's views come from the
+  changed top.
 - `make model`, `make vectors` (rewrites `tests/cases/` from `model/gen_cases.py`), `make tile-place`,
   `make top-place`, `make tile-checks`, `make top-checks`.
 - Power analysis, run by hand on a routed level: `scripts/power_table.tcl` splits a power check's figure by class
@@ -323,8 +336,9 @@ for 96ce457).
 
 ## Tools
 
-- `signoff` (1.6d), the sign-off command that judges both levels; `signoff/mlsd_tile.toml` and
-  `signoff/mlsd_top.toml` configure it and include the locked limits.
+- `signoff` (1.6d), the sign-off command that judges both levels; `signoff/mlsd_tile.toml`,
+  `signoff/mlsd_top.toml` and, for the changed top, `signoff/mlsd_top_narrow_reads.toml` configure it and
+  include the locked limits.
 - OpenROAD-flow-scripts in `$FLOW_HOME` for synthesis, and OpenROAD and OpenSTA for the project's own stages.
 - Yosys (with read_slang), Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and
   Python 3 with NumPy and pytest.
