@@ -81,3 +81,113 @@ RTL synthesized by the base's flow), ``gatesim`` (24 of 24), ``bench``, ``mutant
 planted faults of the new rule, ``frozen`` (7 of 7), ``slack`` (+89.9 ps setup at SS, +16.4 ps hold at FF, as
 release 1.3), ``ir`` (1.42%), ``power`` (152.8 mW at TT) and the rest, with ``lvs`` open only on the n-well
 item that ``signoff/pending`` lists as a fault of the command.
+
+Versions after the first sign-off
+---------------------------------
+
+Each later version was routed by the stage on the same base (build folders ``eco_top4`` to ``eco_top9``), with
+the corner check in the stage. None has yet come out clean:
+
+=====================================================  ========================  ==============================
+Version                                                Router markers            Corner markers (own check)
+=====================================================  ========================  ==============================
+first sign-off's list and scripts                      0                         2 (M2 and M3 at the AND2)
+patch placement, corner rule taken as a square         0, then 14 after 27       1 (M3 beside ``nand21/B``),
+                                                       passes of the guarded     guarded in round 2
+                                                       round
+OAI21 in place of the second NAND2                     0, then 12 after 25       1 (the same spot, now on the
+                                                       passes                    tie net)
+Euclidean corner rule, second NAND2 again              0                         1 (the same spot)
+``nand21/B``'s via moved up its pin                    2 end-of-line keep-outs   n/a
+                                                       on M2 after 50 passes
+M2 end-of-line keep-out added to the target check      1 short after 64 passes   n/a
+                                                       (see below)
+=====================================================  ========================  ==============================
+
+The last version's marker is a short on M2 between ``eco_haddr1_n`` and the held net ``net115`` at (164.821 to
+164.867, 17.082 to 17.100) um: the NAND2's new output via took the point that the moved B via left, 35 nm from
+``net115``'s via on the same track, and with a held M3 wire above the router found no other way out.
+
+The spot that keeps failing is the base via of ``spare_south2_nand21/B`` at (164.727, 17.091) um, under the
+lower end of a held M3 wire (``_07845_``), whatever net the pin carries: the tie net reaches it when the gate is
+unused. In the base the tie net's M2 wire ran through it along the track; rerouted from scratch, the net must
+leave the via upwards, where the held wire's corner stands. Guarding all four corners of every shape inside the
+marker blocked the pin's access as well and left markers that the router could not mend.
+
+What runs next:
+
+1. Trace the two end-of-line keep-outs that the moved via leaves, from a capped run's marker report, and guard
+   only the corner that each corner marker names, not every corner in its box.
+2. Choose a new via's point for an exit on M3 as well as for free M2 track (the last version's output via had
+   neither), and let any kept via whose M1 enclosure lies wholly inside its pin move the same way, so that the
+   tie net need not come back to a boxed-in via.
+3. Failing those, keep the tie net's base wiring and cut only the branches to the pins that leave it.
+4. Then the stage's sign-off and own checks again, ``make handoff`` on the changed top, and the release run.
+
+The hand-off views, the macro's power, flat timing and scan shift of a clean version were not run. Scan shift
+(17 chains), the four-state simulation of the changed RTL, the n-well, slice-column, SLVT, utilization and spare
+checks and the base-layer comparison passed on the first version (``make scan-shift xprop-change final-checks
+change-base-layers``); the clock-network check failed there on the hrdata[0] register's D pin, which the change
+rewires, and now compares only a register's clock pin (it fails on a register moved to another clock net).
+
+Base layers
+-----------
+
+On the first version every base layer of the changed top, tiles merged, is the base's: ``well`` to ``LVT``, M1
+and V0 included (M1 holds 7 shapes more in the same area, the enclosures of the new vias inside their pins). The
+layers that differ, in um2 of XOR against the base: V1 0.0036, M2 0.8618, V2 0.0444, M3 1.1796, V3 0.0220, M4
+2.5475, V4 0.0179, M5 3.4001, V5 0.0015, M6 0.0045; M7 and above are the same.
+
+Slack through the spares
+------------------------
+
+The flow's extraction of the first version, through each used spare's output (ps); the AHB-Lite inputs have 1.2
+ns of the 2.5 ns period outside the macro:
+
+========================  ========  ======  ======  =======  =====  =====
+Spare                     Setup SS  TT      FF      Hold SS  TT     FF
+========================  ========  ======  ======  =======  =====  =====
+``spare_south2_aoi210``   695.5     852.7   938.9   143.3    101.6  73.8
+``spare_south2_nor20``    690.9     846.4   934.3   148.5    104.6  75.6
+``spare_south2_nand20``   690.9     846.4   934.3   143.3    101.6  73.8
+``spare_south2_and20``    690.9     846.4   934.3   124.5    89.2   65.7
+``spare_south2_nand21``   692.9     850.4   938.0   116.8    83.4   60.9
+``spare_south2_inv0``     692.9     850.4   938.0   116.8    83.4   60.9
+``spare_south2_ao221``    806.2     928.8   995.4   152.0    105.5  75.0
+``spare_south2_xnor20``   823.9     943.6   1006.7  114.9    80.7   57.0
+``spare_south2_xor20``    690.9     846.4   934.3   124.5    86.7   61.4
+========================  ========  ======  ======  =======  =====  =====
+
+The whole top's worst paths are those of the base (+88.6 ps setup at SS, +14.1 ps hold at FF in the flow;
++89.9 and +16.4 ps in sign-off).
+
+The RTL against the base top
+----------------------------
+
+Sign-off's ``rtl`` comparison of the changed RTL with the base top's netlist fails, as it must, and names three
+registers, which ``eco/narrow_reads/rtl_against_base.sh`` holds to ``eco/narrow_reads/reached_registers.txt``::
+
+    fail outputs: 11 of 179 outputs differ from the RTL: ahb_hrdata[0], ahb_hrdata[1], ahb_hrdata[2], ...
+    fail registers: 3 of 2720 registers' next states differ from the RTL: u_ahb_slave.hreadyout,
+      u_ahb_slave.hresp, ahb_hrdata
+
+These are the registers that the change reaches: a narrow read turns ERROR (``hreadyout`` low, ``hresp`` high)
+into OKAY with data. The write strobes are not named, and must not be, since writes keep the word-only rule and
+their next state is the same function of the inputs. On the changed top the same comparison passes, so the
+script fails there (its bad input). The tile rehearsal's comparison names 133 registers for one that can differ,
+among them ``u_bmu.distance_q``; that was not traced.
+
+Other checks of the change
+--------------------------
+
+- Clock spacing: the closest changed wire to a clock net with a wider rule is ``net109`` to ``clknet_0_hclk`` on
+  M5, 120 nm against 48 (238,266 pairs measured). The check fails on ``tests/cases/narrow_reads/clock_spacing_near.def``
+  (24 nm against 48) and passes at exactly 48 nm.
+- The held-layout check: 536,990 components, 377 pins, both supplies and 14,501 nets as in the base.
+- The tile's GDS digest (``scripts/gds_digest.py``) is the same for ``clean-signoff-6`` and ``clean-signoff-7``
+  (f38761733a66...) and differs on the rehearsal's tile with a moved cell.
+- The bench on the changed RTL: 16 of 16 runs, ``+test=narrow`` among them, coverage and mutants passing, and
+  each of the six planted faults of the new rule (an accepted 64-bit read, an accepted odd halfword, an
+  accepted byte write, an accepted word at a halfword address, the base's ID, the addressed byte moved to lane 0)
+  fails the bench.
+

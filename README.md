@@ -23,9 +23,19 @@ applied to a copy, and the change is the top's `top-change` stage on the routed 
 list that moves 35 pins onto nine spares of group `south2` (`runs/metal-rev1-1.rst`). `make signoff` now
 rebuilds release 1.3's base, holds its final DEFs and its tile's GDS to release 1.3's, makes the change and
 signs off the changed top with its own configuration (`signoff/mlsd_top_narrow_reads.toml`, with a `[frozen]`
-table on the base). On release 1.3's rebuilt base (a copy of `clean-signoff-7`'s build), every base layer of the
-changed top, M1 and V0 included, equals the base's, and the stage, its checks and the sign-off of the changed
-top are in `runs/metal-rev1-1.rst`.
+table on the base). Where it stands (`runs/metal-rev1-1.rst`, on a copy of `clean-signoff-7`'s build):
+
+- the changed RTL passes the bench with every legal and illegal narrow transfer, coverage, mutants and six
+  planted faults of the new rule, and the four-state simulation;
+- the first clean routing of the change kept every base layer of the top, M1 and V0 included, and its
+  sign-off passed every check but `routing` and `drc`, which each found the same two corner-to-corner spacings
+  beside the change (M2.S.6 and M3.S.6), and the `tool:` n-well row of `lvs`: `frozen` (no cell added, removed,
+  moved or resized), `rtl`, `equiv`, `gatesim`, `slack` (+89.9 / +16.4 ps, as release 1.3), `ir` and `power`
+  among them;
+- the stage now checks those corners itself and routes again with them guarded, but no later version has yet
+  routed without a marker: one via of the NAND2 that the change uses lies under the end of a held M3 wire.
+
+`make signoff` therefore fails at `top-change` until the stage is clean, and release 1.3.1 has no release run.
 
 **Release 1.3** is commit 1186038 (`runs/release-1-3.rst`). **The design is not signed off**: the tile has
 SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
@@ -202,6 +212,12 @@ inputs in `shift` included (`runs/clean-signoff-7.rst`, `runs/release-1-3.rst`).
 change passes on a copy of the release's routed tile (`runs/rehearsal-2.rst`). The same holds for release 1.2
 without the spare and clock-network checks, and for releases 1.1 and 1.0, but that their flat timing left the
 chain inputs untimed in `shift` and their power at SS was added up by hand.
+
+Open for release 1.3.1: the narrow-read change routes without a router marker only in versions that break the
+kit's corner-to-corner rule beside the change (two markers in the first version's `routing` and `drc`, one in
+the stage's own check of later ones), so `make signoff` stops at `top-change`; the next steps are in
+`runs/metal-rev1-1.rst`. The hand-off views of the changed top, the macro's power, flat timing and the release
+run are not yet run on a clean change.
 
 Open, each in `signoff/pending` with its figure and cause:
 
