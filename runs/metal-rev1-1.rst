@@ -102,6 +102,8 @@ Euclidean corner rule, second NAND2 again              0                        
                                                        on M2 after 50 passes
 M2 end-of-line keep-out added to the target check      1 short after 64 passes   n/a
                                                        (see below)
+M3 exit added to the new-via score                     1 short after 64 passes   n/a
+                                                       (the same)
 =====================================================  ========================  ==============================
 
 The last version's marker is a short on M2 between ``eco_haddr1_n`` and the held net ``net115`` at (164.821 to
@@ -118,9 +120,11 @@ What runs next:
 
 1. Trace the two end-of-line keep-outs that the moved via leaves, from a capped run's marker report, and guard
    only the corner that each corner marker names, not every corner in its box.
-2. Choose a new via's point for an exit on M3 as well as for free M2 track (the last version's output via had
-   neither), and let any kept via whose M1 enclosure lies wholly inside its pin move the same way, so that the
-   tie net need not come back to a boxed-in via.
+2. The M3 term of the new-via score left the NAND2's output via where it was, 35 nm from ``net115``'s via on
+   its track. Require room on both sides of a new via's track (or an M3 exit that the held wires leave open
+   for a route, not only for the via), let any kept via whose M1 enclosure lies wholly inside its pin move the
+   same way, or take the second AND from a gate whose pins are clear (group ``south1``'s AO22, 40 um west,
+   has some 700 ps of setup to spare on these paths).
 3. Failing those, keep the tie net's base wiring and cut only the branches to the pins that leave it.
 4. Then the stage's sign-off and own checks again, ``make handoff`` on the changed top, and the release run.
 

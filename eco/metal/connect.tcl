@@ -111,10 +111,11 @@ proc touches {a b} {
   return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
 }
 
-# VIA12 centres and M2 shapes of a wire
+# VIA12 centres, M2 shapes and M3 shapes of a wire
 proc wire_shapes {wire} {
   set vias {}
   set m2 {}
+  set m3 {}
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -131,13 +132,18 @@ proc wire_shapes {wire} {
           lappend m2 $rect
         } elseif {$via ne "NULL" && [$via getName] eq "VIA23"} {
           lappend m2 $rect
+          lappend m3 $rect
+        } elseif {$via ne "NULL" && [$via getName] eq "VIA34"} {
+          lappend m3 $rect
         }
       } elseif {[[$shape getTechLayer] getName] eq "M2"} {
         lappend m2 $rect
+      } elseif {[[$shape getTechLayer] getName] eq "M3"} {
+        lappend m3 $rect
       }
     }
   }
-  return [list $vias $m2]
+  return [list $vias $m2 $m3]
 }
 
 # VIA12 geometry: M1 enclosure 18 x 22 nm, cut and M2 enclosure 28 x 18 nm about the centre
@@ -316,6 +322,7 @@ foreach name $changed {
 }
 set near_vias {}
 set near_m2 {}
+set near_m3 {}
 if {[llength $open_pins] > 0} {
   set margin [expr {5 * $dbu}]
   set windows {}
@@ -335,7 +342,7 @@ if {[llength $open_pins] > 0} {
   }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0 || [$net getWire] eq "NULL"} continue
-    lassign [wire_shapes [$net getWire]] vias m2
+    lassign [wire_shapes [$net getWire]] vias m2 m3
     foreach via $vias {
       if {[in_windows [via_m2 {*}$via]]} {
         lappend near_vias $via
@@ -344,6 +351,11 @@ if {[llength $open_pins] > 0} {
     foreach shape $m2 {
       if {[in_windows $shape]} {
         lappend near_m2 $shape
+      }
+    }
+    foreach shape $m3 {
+      if {[in_windows $shape]} {
+        lappend near_m3 $shape
       }
     }
   }
@@ -369,8 +381,9 @@ if {[llength $open_pins] > 0} {
 # area (as the router draws them), 18 nm of V1 spacing and M2 spacing to every near shape:
 # 18 nm across the track, which the wires of the next tracks keep exactly, along it the 31
 # nm that the layer asks between two line ends, and 20 nm between convex corners. Of the
-# points that qualify, the one with the most free track on its shorter side is taken, since
-# a via boxed in on its track left the router no clean way out.
+# points that qualify, the one with the most free track on its shorter side, and then along
+# M3 above or below it, is taken, since a via boxed in on its track left the router no clean
+# way out.
 proc m2_conflict {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
@@ -401,7 +414,7 @@ proc m2_conflict {a b} {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc new_via {iterm} {
-  upvar near_vias near_vias near_m2 near_m2 row_height row_height moved_vias moved_vias
+  upvar near_vias near_vias near_m2 near_m2 near_m3 near_m3 row_height row_height moved_vias moved_vias
   set best ""
   foreach rect [pin_rects $iterm M1] {
     lassign $rect x1 y1 x2 y2
@@ -446,7 +459,22 @@ proc new_via {iterm} {
               set right [expr {min($right, $sx1 - $box_x2)}]
             }
           }
-          set free [expr {min($left, $right) + $left + $right}]
+          # and free M3 up or down from the via, for a way out on the next layer
+          set up 1000
+          set down 1000
+          foreach shape $near_m3 {
+            lassign $shape sx1 sy1 sx2 sy2
+            if {$sx2 <= $box_x1 - 9 || $sx1 >= $box_x2 + 9} continue
+            if {$sy1 >= $y} {
+              set up [expr {min($up, $sy1 - $y)}]
+            } elseif {$sy2 <= $y} {
+              set down [expr {min($down, $y - $sy2)}]
+            } else {
+              set up 0
+              set down 0
+            }
+          }
+          set free [expr {min($left, $right) + $left + $right + max($up, $down)}]
           if {$best eq "" || $free > [lindex $best 0]} {
             set best [list $free $x $y {*}$patch]
           }
