@@ -47,8 +47,8 @@ ci:
 	signoff lock
 	$(MAKE) model
 	$(MAKE) xprop xprop-change change-checks
-	$(MAKE) -j 3 --output-sync=target bench-top ci-flow bench-change
-	$(MAKE) bench-tile
+	$(MAKE) -j 2 --output-sync=target bench-top ci-flow
+	$(MAKE) -j 2 --output-sync=target bench-tile bench-change
 
 ci-flow:
 	bash scripts/ci_tile.sh
