@@ -515,8 +515,8 @@ kit's M2 rules and the clock nets' rules. The faults found are below.
        net). The router cannot move a kept via and left three markers.
      - Serious
      - Such pins share a net: each AO22 used as an AND2 takes B2 with A2. Where a pin lies 54 nm from pins of
-       two other nets (B2 of ``spare_south2_ao220``) the gate is not used. ``held_shapes.py`` checks every pair
-       of via targets before routing.
+       two other nets (B2 of ``spare_south2_ao220``) the gate is not used, and a NOR2 with two inverters makes
+       the AND. ``held_shapes.py`` checks every pair of via targets before routing.
      - The target check in the change stage.
    * - N3
      - A kept via whose base wire ran on along the track loses that wire with its old net, and its enclosure

@@ -291,7 +291,7 @@ Metal revision 1 (release 1.3.1)
 ================================
 
 Release 1.3.1 is the first metal revision of release 1.3's base layers (Salakot-MLSD Specification, Metal
-revisions). It changes the AHB-Lite slave, and nothing else, with nine spare cells of group ``south2``.
+revisions). It changes the AHB-Lite slave, and nothing else, with ten spare cells of group ``south2``.
 
 For software:
 

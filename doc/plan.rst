@@ -719,7 +719,7 @@ word's address. The read is legal and narrow when it is a read, ``ahb_hsize[2:1]
 
 Then the decode's loads of ``ahb_haddr[1:0]`` and ``ahb_hsize[1:0]`` move to the same bits gated by it:
 
-    haddr[0]' = haddr[0] & not_narrow      haddr[1]' = haddr[1] & not_narrow
+    haddr[0]' = haddr[0] & not_narrow      haddr[1]' = NOR2(!haddr[1], !not_narrow)
     hsize[0]' = hsize[0] & not_narrow      hsize[1]' = XNOR2(hsize[1], not_narrow)
 
 A narrow read has ``ahb_hsize[1]`` clear, so the XNOR2 sets it exactly then. ``ahb_hsize[2]`` is already 0 in a
@@ -728,7 +728,7 @@ behave as in release 1.3. Synthesis merged the read-data registers of the ID's s
 value is ``read_ok & select_id``. No other register is selected in an ID read, so an XOR2 of that value with
 bit 0's next value gives bit 0 the ID's new revision bit.
 
-All nine gates come from group ``south2``, the group nearest the slave, which keeps ten of its 19 cells:
+All ten gates come from group ``south2``, the group nearest the slave, which keeps nine of its 19 cells:
 
 ==========================  =========================  ===========================================
 Spare                       Function                   Nearest and farthest cell that it joins
@@ -738,8 +738,9 @@ Spare                       Function                   Nearest and farthest cell
 ``spare_south2_nor20``      second term                23.6 um, 26.5 um
 ``spare_south2_nand20``     not_narrow                 spares only
 ``spare_south2_and20``      ``haddr[0]'``              14.0 um, 17.1 um
-``spare_south2_nand21``     ``haddr[1]'``, inverted    18.1 um
-``spare_south2_inv0``       ``haddr[1]'``              14.0 um, 14.2 um
+``spare_south2_inv1``       ``ahb_haddr[1]`` inverted  16.1 um
+``spare_south2_inv0``       not_narrow inverted        spares only
+``spare_south2_nor21``      ``haddr[1]'``              13.4 um, 13.7 um
 ``spare_south2_ao221``      ``hsize[0]'`` (A1 & A2)    24.7 um, 25.4 um
 ``spare_south2_xnor20``     ``hsize[1]'``              19.9 um, 26.0 um
 ``spare_south2_xor20``      ID bit 0                   15.3 um, 28.2 um
@@ -747,9 +748,11 @@ Spare                       Function                   Nearest and farthest cell
 
 The distances are Manhattan, between cell centres (run ``metal-rev1-1``). The first choice for ``haddr[1]'``
 was the group's other AO22. Its B2 input lies 54 nm from both A2 and B1 on one M2 track, and their kept V1 vias
-would put two nets' line ends 17 nm apart where the layer asks 31, so the group's second NAND2 and an inverter
-take its place. The base via of that NAND2's B input lies under the end of a held M3 wire, and the change list
-moves it higher on the pin's M1 strip, which the base's via did not leave.
+would put two nets' line ends 17 nm apart where the layer asks 31. The group's second NAND2 with an inverter
+came next, but no route out of its pins kept the corner spacing, since the base via of its B input lies under
+the end of a held M3 wire. The second AND is therefore a NOR2 of the inverted address bit and the inverted
+not_narrow. The unused NAND2 stays on the tie net, and the change list moves its B pin's via higher on the pin's
+M1 strip, which the base's via did not leave, so that the rerouted tie net can reach it.
 The change list (``eco/narrow_reads/changes.txt``) names every pin that moves, and the top's ``top-change``
 stage makes it on the routed base.
 

@@ -3,9 +3,11 @@ Metal revision 1 of release 1.3: narrow AHB reads made on metal alone
 
 Run ``metal-rev1-1``: the narrow-read change (Salakot-MLSD Specification, Metal revisions) made by the top's
 ``top-change`` stage on release 1.3's routed top, then sign-off of the changed top with
-``signoff/mlsd_top_narrow_reads.toml`` and the project's own checks. The change is not yet clean: the first
-routing that the router left without markers failed sign-off on two corner-to-corner spacings, and none of the
-stage's later versions has yet routed without a marker of either kind. The build folder began as a copy of
+``signoff/mlsd_top_narrow_reads.toml`` and the project's own checks. The first routing that the router left
+without markers failed sign-off on two corner-to-corner spacings. The stage now checks those corners itself and
+routes again with them guarded, and its last version (``eco_top11``, the change list as committed) came out
+clean in two rounds: no router marker, no corner marker, held layout and clock spacing kept. Its full sign-off
+has not run yet; sign-off's ``routing``, ``frozen`` and ``rtl`` on it are below. The build folder began as a copy of
 ``clean-signoff-7``'s build of release 1.3 (commit 1186038). ``make base-check`` then found both final DEFs
 byte for byte those of ``clean-signoff-7`` and the tile's GDS of the same geometry (digest f387617...), so no
 base stage ran again. Routers on eight threads, sign-off on six, beside other runs of this record.
@@ -13,8 +15,9 @@ base stage ran again. Routers on eight threads, sign-off on six, beside other ru
 The change
 ----------
 
-The change list (``eco/narrow_reads/changes.txt``) moves 35 pins and makes nine new nets, all in the AHB-Lite
-slave and spare group ``south2``:
+The change list (``eco/narrow_reads/changes.txt``, as committed) moves 37 pins and one via and makes ten new
+nets, all in the AHB-Lite slave and spare group ``south2``. The first version, whose sign-off is given below,
+made the second AND with the group's second NAND2 and an inverter instead of the NOR2 and two inverters:
 
 =========================  =========================================================================
 Net                        Pins after the change
@@ -27,8 +30,9 @@ Net                        Pins after the change
                            B2) and the XNOR2
 ``eco_haddr0``             ``spare_south2_and20/Y`` to ``_14440_/C`` and ``_12425_/A``, the base
                            decode's loads of ``ahb_haddr[0]``
-``eco_haddr1_n``,          ``spare_south2_nand21/Y`` through ``spare_south2_inv0`` to ``_14440_/D`` and
-``eco_haddr1``             ``_12425_/B``
+``eco_haddr1_n``,          ``spare_south2_inv1/Y`` (``ahb_haddr[1]`` inverted) and
+``eco_narrow``             ``spare_south2_inv0/Y`` (not_narrow inverted) into ``spare_south2_nor21``
+``eco_haddr1``             ``spare_south2_nor21/Y`` to ``_14440_/D`` and ``_12425_/B``
 ``eco_hsize0``             ``spare_south2_ao221/Y`` to ``_12451_/A``
 ``eco_hsize1``             ``spare_south2_xnor20/Y`` to ``_12455_/B``
 ``eco_hrdata0``            ``spare_south2_xor20/Y`` (bit 0's next value XOR the ID register's) to the D
@@ -40,10 +44,9 @@ Nine base nets change pins as well: the outputs of the input buffers of ``ahb_ha
 next value ``_03846_``, the ID register's next value ``_03837_`` and the group's tie net. No cell is added,
 removed, moved or resized: sign-off's ``frozen`` check counts 0 of each and 18 rerouted nets.
 
-The nine spares lie 14.0 to 28.2 um from the logic that they join (specification, Metal revisions, for each
-spare). Group ``south2`` keeps 10 of its 19 cells (both flip-flops, AO22 ``ao220``, AOI22, OAI21, NOR2
-``nor21``, BUF, INV ``inv1``, TIEHI and TIELO), and the other eleven groups keep all of theirs
-(``scripts/check_spares.tcl``).
+The ten spares lie 13.4 to 28.2 um from the logic that they join (specification, Metal revisions, for each
+spare). Group ``south2`` keeps 9 of its 19 cells (both flip-flops, AO22 ``ao220``, AOI22, OAI21, NAND2
+``nand21``, BUF, TIEHI and TIELO), and the other eleven groups keep all of theirs.
 
 What the runs found
 -------------------
@@ -104,6 +107,9 @@ M2 end-of-line keep-out added to the target check      1 short after 64 passes  
                                                        (see below)
 M3 exit added to the new-via score                     1 short after 64 passes   n/a
                                                        (the same)
+NOR2 and two inverters for ``haddr[1]'``, the unused   0 in both rounds          1 (M3 beside the NOR2's
+NAND2's B via moved (as committed)                                               output), guarded; 0 in
+                                                                                 round 2
 =====================================================  ========================  ==============================
 
 The last version's marker is a short on M2 between ``eco_haddr1_n`` and the held net ``net115`` at (164.821 to
@@ -116,10 +122,22 @@ unused. In the base the tie net's M2 wire ran through it along the track; rerout
 leave the via upwards, where the held wire's corner stands. Guarding all four corners of every shape inside the
 marker blocked the pin's access as well and left markers that the router could not mend.
 
-What runs next:
+The committed version avoids that NAND2 altogether: it stays on the tie net, with its B via moved up its pin.
 
-1. Trace the two end-of-line keep-outs that the moved via leaves, from a capped run's marker report, and guard
-   only the corner that each corner marker names, not every corner in its box.
+::
+
+    route_held: 51007 corner obstructions near the change, 4 of them guarded after an earlier round
+    route_held: 0 router markers
+    check_corners: PASS no corner-to-corner marker on M2 or M3 beside the change
+    check_held: PASS every cell, block pin, supply and unchanged net is as it was
+    check_clock_spacing: closest net109 to clknet_0_hclk on M5, 120.0 nm against 48
+    check_clock_spacing: PASS every changed wire keeps the clock nets' spacing (239580 pairs measured)
+
+What runs next, on the committed version:
+
+1. The whole sign-off of the changed top, the own checks (scan shift, base-layer comparison with its bad
+   inputs, spares, clock network, flat timing, the macro's power) and ``make handoff``, then the release run.
+   The steps below are for a change that does not come out clean:
 2. The M3 term of the new-via score left the NAND2's output via where it was, 35 nm from ``net115``'s via on
    its track. Require room on both sides of a new via's track (or an M3 exit that the held wires leave open
    for a route, not only for the via), let any kept via whose M1 enclosure lies wholly inside its pin move the
@@ -163,7 +181,9 @@ Spare                     Setup SS  TT      FF      Hold SS  TT     FF
 ========================  ========  ======  ======  =======  =====  =====
 
 The whole top's worst paths are those of the base (+88.6 ps setup at SS, +14.1 ps hold at FF in the flow;
-+89.9 and +16.4 ps in sign-off).
++89.9 and +16.4 ps in sign-off). The committed version gives, in the same way, at least +691.1 ps of setup at SS
+and +55.7 ps of hold at FF through every used spare (the NOR2 +691.8 / +62.6 ps, its inverters +743.9 / +62.6
+and +691.8 / +84.5 ps), and the same worst paths of the whole top.
 
 The RTL against the base top
 ----------------------------

@@ -5,8 +5,8 @@ Run ``rehearsal-3``: ``make rehearsal`` on a copy of ``clean-signoff-7``'s route
 ``clean-signoff-6``), with the held-net scripts moved from ``eco/rehearsal`` to ``eco/metal`` and the change
 written as a change list (``eco/rehearsal/changes.txt``) that ``eco/metal/connect.tcl`` applies, as the top's
 change stage does. Eight threads for the routers and four for sign-off, beside the top's change runs and a CI
-run. It ran the scripts of commit 54905e9 but for the M3 term of the new-via score, which came later and which
-it does not reach: its two new vias were placed before that.
+run. It ran the scripts of commit 54905e9 but for the M3 term of the new-via score, which came later. Run again
+on the scripts of fc78945, with that term, it placed the same two vias and gave the same results below.
 
 What differs from ``rehearsal-2``: every clock net with a wider rule spacing now carries keep-out obstructions
 (452 nets of the tile, 11,844 obstructions), via targets take their M2 patches clear of held corners (three of

@@ -21,18 +21,21 @@ spare_south2_nand20   Y    eco_not_narrow
 # address and size as the decode sees them
 # The AO22 serves as an AND2. Its B2 joins A2, whose kept V1 via lies on the same M2 track 54 nm away, since two
 # vias so near on different nets would break the spacing between M2 line ends. In spare_south2_ao220 B2 lies
-# 54 nm from both A2 and B1, so that gate cannot serve, and a NAND2 with an inverter makes the second AND.
-# The NAND2's B pin takes a new via higher on its M1: the base's lies under the end of a held M3 wire, where
-# every route out of it broke the corner spacing on M3.
+# 54 nm from both A2 and B1, so that gate cannot serve. The second AND is a NOR2 of the inverted address bit and
+# the inverted not_narrow, since the group's second NAND2 left no clean route out of its pins (its B pin's base
+# via lies under the end of a held M3 wire). That NAND2 stays unused, and its B pin's via moves higher on its M1
+# for the tie net to reach.
 spare_south2_and20    A    input96/Y         # ahb_haddr[0]
 spare_south2_and20    B    eco_not_narrow
 spare_south2_and20    Y    eco_haddr0
-spare_south2_nand21   A    input99/Y         # ahb_haddr[1]
-spare_south2_nand21   B    eco_not_narrow
-spare_south2_nand21   B    via               # its base via lies under the end of a held M3 wire
-spare_south2_nand21   Y    eco_haddr1_n
-spare_south2_inv0     A    eco_haddr1_n
-spare_south2_inv0     Y    eco_haddr1
+spare_south2_inv1     A    input99/Y         # ahb_haddr[1]
+spare_south2_inv1     Y    eco_haddr1_n
+spare_south2_inv0     A    eco_not_narrow
+spare_south2_inv0     Y    eco_narrow
+spare_south2_nor21    A    eco_haddr1_n      # haddr[1] & not_narrow
+spare_south2_nor21    B    eco_narrow
+spare_south2_nor21    Y    eco_haddr1
+spare_south2_nand21   B    via               # unused, on the TIELO; its base via lies under a held M3 wire end
 spare_south2_ao221    A1   input109/Y        # ahb_hsize[0]
 spare_south2_ao221    A2   eco_not_narrow
 spare_south2_ao221    B2   eco_not_narrow    # B1 stays on the group's TIELO, so the gate is A1 & A2

@@ -32,10 +32,10 @@ table on the base). Where it stands (`runs/metal-rev1-1.rst`, on a copy of `clea
   beside the change (M2.S.6 and M3.S.6), and the `tool:` n-well row of `lvs`: `frozen` (no cell added, removed,
   moved or resized), `rtl`, `equiv`, `gatesim`, `slack` (+89.9 / +16.4 ps, as release 1.3), `ir` and `power`
   among them;
-- the stage now checks those corners itself and routes again with them guarded, but no later version has yet
-  routed without a marker: one via of the NAND2 that the change uses lies under the end of a held M3 wire.
-
-`make signoff` therefore fails at `top-change` until the stage is clean, and release 1.3.1 has no release run.
+- the stage now checks those corners itself (as the kit's deck writes the rule) and routes again with them
+  guarded, and the committed change list routes clean in two rounds: no router marker, no corner marker, the
+  held layout and the clock nets' spacing kept. Its whole sign-off, the own checks on it, `make handoff` and
+  the release run have not run yet.
 
 **Release 1.3** is commit 1186038 (`runs/release-1-3.rst`). **The design is not signed off**: the tile has
 SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
@@ -213,11 +213,10 @@ change passes on a copy of the release's routed tile (`runs/rehearsal-2.rst`). T
 without the spare and clock-network checks, and for releases 1.1 and 1.0, but that their flat timing left the
 chain inputs untimed in `shift` and their power at SS was added up by hand.
 
-Open for release 1.3.1: the narrow-read change routes without a router marker only in versions that break the
-kit's corner-to-corner rule beside the change (two markers in the first version's `routing` and `drc`, one in
-the stage's own check of later ones), so `make signoff` stops at `top-change`; the next steps are in
-`runs/metal-rev1-1.rst`. The hand-off views of the changed top, the macro's power, flat timing and the release
-run are not yet run on a clean change.
+Open for release 1.3.1: the committed narrow-read change routes clean in the stage, but only its first version
+was signed off whole, and that one failed `routing` and `drc` on two corner-to-corner spacings beside the change
+(pending rows in `signoff/pending`). The whole sign-off of the committed version, the own checks and hand-off
+views on it, and the release run are next (`runs/metal-rev1-1.rst`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
