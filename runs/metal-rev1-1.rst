@@ -6,8 +6,9 @@ Run ``metal-rev1-1``: the narrow-read change (Salakot-MLSD Specification, Metal 
 ``signoff/mlsd_top_narrow_reads.toml`` and the project's own checks. The first routing that the router left
 without markers failed sign-off on two corner-to-corner spacings. The stage now checks those corners itself and
 routes again with them guarded, and its last version (``eco_top11``, the change list as committed) came out
-clean in two rounds: no router marker, no corner marker, held layout and clock spacing kept. Its full sign-off
-has not run yet; sign-off's ``routing``, ``frozen`` and ``rtl`` on it are below. The build folder began as a copy of
+clean in two rounds: no router marker, no corner marker, held layout and clock spacing kept. On it sign-off's
+``routing`` (every rule of the technology LEF), ``frozen`` and ``rtl`` pass; its ``drc`` and the rest of its
+sign-off have not run yet. The build folder began as a copy of
 ``clean-signoff-7``'s build of release 1.3 (commit 1186038). ``make base-check`` then found both final DEFs
 byte for byte those of ``clean-signoff-7`` and the tile's GDS of the same geometry (digest f387617...), so no
 base stage ran again. Routers on eight threads, sign-off on six, beside other runs of this record.
@@ -123,6 +124,13 @@ leave the via upwards, where the held wire's corner stands. Guarding all four co
 marker blocked the pin's access as well and left markers that the router could not mend.
 
 The committed version avoids that NAND2 altogether: it stays on the tie net, with its B via moved up its pin.
+It ran as ``eco_top11`` from the same list before its comment lines were reworded (``connect.tcl`` skips
+comments).
+
+.. image:: images/metal-rev1-1-change.png
+   :width: 640
+   :alt: the changed nets of the committed version, from spare group south2 down to the AHB-Lite input buffers
+
 
 ::
 

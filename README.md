@@ -34,8 +34,9 @@ table on the base). Where it stands (`runs/metal-rev1-1.rst`, on a copy of `clea
   among them;
 - the stage now checks those corners itself (as the kit's deck writes the rule) and routes again with them
   guarded, and the committed change list routes clean in two rounds: no router marker, no corner marker, the
-  held layout and the clock nets' spacing kept. Its whole sign-off, the own checks on it, `make handoff` and
-  the release run have not run yet.
+  held layout and the clock nets' spacing kept, with sign-off's `routing`, `frozen` and `rtl` passing on it.
+  Its `drc` and the rest of its sign-off, the own checks on it, `make handoff` and the release run have not run
+  yet.
 
 **Release 1.3** is commit 1186038 (`runs/release-1-3.rst`). **The design is not signed off**: the tile has
 SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
@@ -213,10 +214,11 @@ change passes on a copy of the release's routed tile (`runs/rehearsal-2.rst`). T
 without the spare and clock-network checks, and for releases 1.1 and 1.0, but that their flat timing left the
 chain inputs untimed in `shift` and their power at SS was added up by hand.
 
-Open for release 1.3.1: the committed narrow-read change routes clean in the stage, but only its first version
-was signed off whole, and that one failed `routing` and `drc` on two corner-to-corner spacings beside the change
-(pending rows in `signoff/pending`). The whole sign-off of the committed version, the own checks and hand-off
-views on it, and the release run are next (`runs/metal-rev1-1.rst`).
+Open for release 1.3.1: the committed narrow-read change routes clean in the stage, and sign-off's `routing`,
+`frozen` and `rtl` pass on it, but only its first version was signed off whole, and that one failed `routing`
+and `drc` on two corner-to-corner spacings beside the change. The deck's `drc` and the rest of the sign-off of
+the committed version, the own checks and hand-off views on it, and the release run are next
+(`runs/metal-rev1-1.rst`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
