@@ -163,6 +163,10 @@ rewires, and now compares only a register's clock pin (it fails on a register mo
 Base layers
 -----------
 
+On the committed version every base layer of the changed top, tiles merged, is the base's as well (V0 and M1
+included), and the upper layers differ by V1 0.0045, M2 0.8530, V2 0.0473, M3 1.1651, V3 0.0194, M4 2.6230, V4
+0.0196, M5 3.4773, V5 0.0015 and M6 0.0045 um2; M7 and above are the same.
+
 On the first version every base layer of the changed top, tiles merged, is the base's: ``well`` to ``LVT``, M1
 and V0 included (M1 holds 7 shapes more in the same area, the enclosures of the new vias inside their pins). The
 layers that differ, in um2 of XOR against the base: V1 0.0036, M2 0.8618, V2 0.0444, M3 1.1796, V3 0.0220, M4
