@@ -159,6 +159,12 @@ The hand-off views, the macro's power, flat timing and scan shift of a clean ver
 checks and the base-layer comparison passed on the first version (``make scan-shift xprop-change final-checks
 change-base-layers``); the clock-network check failed there on the hrdata[0] register's D pin, which the change
 rewires, and now compares only a register's clock pin (it fails on a register moved to another clock net).
+``eco/narrow_reads/moved_cell.sh`` ran there too: the held-layout check and the base-layer comparison each
+failed on the top with ``spare_south0_inv0`` moved by two sites, the spare check on the changed top with no
+spare listed as used, and the clock-network check on ``u_ahb_slave.hrdata[0]`` moved to another ``hclk`` leaf::
+
+    check_clock_network: FAIL u_ahb_slave.hrdata\[0\]$_SDFF_PN0_ is connected {CLK clknet_4_4__leaf_hclk}, was {CLK clknet_4_3__leaf_hclk}
+    moved_cell: PASS every comparison fails on its bad input
 
 Base layers
 -----------
