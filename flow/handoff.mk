@@ -38,12 +38,14 @@ endef
 .PHONY: handoff handoff-views handoff-readback
 
 # The tile is finished before its views are written, so that its timing models
-# and LEF come from the final tile.
+# and LEF come from the final tile. The views are then held to release 1.3's: the tile's and the top's LEF
+# the same, the top's netlist and GDS changed (eco/narrow_reads/handoff_views.sh).
 .NOTPARALLEL: handoff
 handoff: tile-gds tile-views top-change
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-readback
 	bash scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_TILE_VIEWS)
+	bash eco/narrow_reads/handoff_views.sh $(HANDOFF_DIR)
 
 handoff-views:
 	@for corner in ss tt ff; do \

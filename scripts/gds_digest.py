@@ -12,18 +12,14 @@ import sys
 import klayout.db as db
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--gds", required=True)
-    parser.add_argument("--expect")
-    args = parser.parse_args()
-
+def geometry_digest(path):
+    """(digest, cells, shapes) of the GDS at path; exits with a FAIL line when it holds no cell."""
     layout = db.Layout()
-    layout.read(args.gds)
+    layout.read(path)
     digest = hashlib.sha256()
     cells = sorted(layout.each_cell(), key=lambda cell: cell.name)
     if not cells:
-        sys.exit("gds_digest: FAIL %s holds no cell" % args.gds)
+        sys.exit("gds_digest: FAIL %s holds no cell" % path)
     shapes = 0
     for cell in cells:
         digest.update(("cell %s\n" % cell.name).encode())
@@ -36,8 +32,17 @@ def main():
                 shapes += len(lines)
         instances = sorted("%s %s" % (layout.cell(inst.cell_index).name, inst.cplx_trans) for inst in cell.each_inst())
         digest.update("\n".join(instances).encode())
-    value = digest.hexdigest()
-    print("gds_digest: %s %s (%d cells, %d shapes)" % (value, args.gds, len(cells), shapes))
+    return digest.hexdigest(), len(cells), shapes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--expect")
+    args = parser.parse_args()
+
+    value, cells, shapes = geometry_digest(args.gds)
+    print("gds_digest: %s %s (%d cells, %d shapes)" % (value, args.gds, cells, shapes))
     if args.expect and value != args.expect:
         print("gds_digest: FAIL %s differs from %s" % (args.gds, args.expect))
         sys.exit(1)
