@@ -566,3 +566,17 @@ Verification findings
        the complete generation that must precede the next RUN, which overwrites it. The mutants stay listed as
        open in the sign-off's pending list.
      - ``tb/mlsd_tile_tb.sv`` catches both at the tile's ports.
+   * - V2
+     - In the mutant draw of the changed top (metal revision 1), one mutant of a tile's control survives the
+       whole bench: ``step_slot[i-1]`` inverted in the slot pipeline of the row-4 east tile, so that
+       ``update_slot`` is the inverse of the slot that issued the step.
+     - Minor
+     - None possible: the mutant renames the two slots from the update stage on and changes no output. Every
+       register after that stage that belongs to a slot (the output timers and beat strobes, the output
+       buffer's commit indices and entries, the register exchange's banks) is chosen by ``update_slot`` alone,
+       and nothing before the update stage reads it. The slots are alike in reset, timer value and beat order,
+       and the output ports carry no slot, so the mutated tile is the original with those registers of the two
+       slots swapped. This is an argument, not a proof: the sign-off command tries no survivor of a design this
+       large for equivalence. The mutant stays listed in the sign-off's pending list.
+     - The top's bench with the mutation in all sixteen tiles passes all 16 runs, and the tile's bench with it
+       all 14, as the argument predicts.
