@@ -6,9 +6,10 @@ Run ``metal-rev1-1``: the narrow-read change (Salakot-MLSD Specification, Metal 
 ``signoff/mlsd_top_narrow_reads.toml`` and the project's own checks. The first routing that the router left
 without markers failed sign-off on two corner-to-corner spacings. The stage now checks those corners itself and
 routes again with them guarded, and its last version (``eco_top11``, the change list as committed) came out
-clean in two rounds: no router marker, no corner marker, held layout and clock spacing kept. On it sign-off's
-``routing`` (every rule of the technology LEF), ``frozen`` and ``rtl`` pass; its ``drc`` and the rest of its
-sign-off have not run yet. The build folder began as a copy of
+clean in two rounds: no router marker, no corner marker, held layout and clock spacing kept. Its whole
+sign-off (``signoff run signoff/mlsd_top_narrow_reads.toml --record``, run ``rec11`` below) gave SIGNOFF OPEN
+on the command's n-well item alone, with 30 checks passing, ``drc``, ``routing``, ``frozen`` and ``rtl``
+among them. The build folder began as a copy of
 ``clean-signoff-7``'s build of release 1.3 (commit 1186038). ``make base-check`` then found both final DEFs
 byte for byte those of ``clean-signoff-7`` and the tile's GDS of the same geometry (digest f387617...), so no
 base stage ran again. Routers on eight threads, sign-off on six, beside other runs of this record.
@@ -141,11 +142,46 @@ comments).
     check_clock_spacing: closest net109 to clknet_0_hclk on M5, 120.0 nm against 48
     check_clock_spacing: PASS every changed wire keeps the clock nets' spacing (239580 pairs measured)
 
+Sign-off of the committed version
+---------------------------------
+
+``signoff run signoff/mlsd_top_narrow_reads.toml -D odb=build/eco_top11/final.odb -D
+gds=build/eco_top11/final.gds -j 4 --record`` (run ``rec11``, 1 h 40 min beside the release run's tile
+build) wrote its figures to ``runs/signoff.csv``::
+
+    PASS  frozen       7 of 7 items passed, 154 s
+    PASS  slack        30 of 30 items passed, 449 s
+    OPEN  lvs          6 of 7 items passed, 581 s
+            fail wells: 2096 n-wells reach no tap (fill every row): ... [open: tool: as for mlsd_top, ...]
+    PASS  routing      6 of 6 items passed, 715 s
+    PASS  rtl          6 of 6 items passed, 1226 s
+    PASS  gatesim      24 of 24 items passed, 1229 s
+    PASS  mutants      2 of 2 items passed, 2396 s
+            note: survivor 29 (all): .../mlsd_tile_control.sv:153: 'step_slot[i-1]' inverted, in the logic of
+              g_row[4].g_tile[1].u_tile.u_control.step_slot
+    PASS  drc          3 of 3 items passed, 4574 s
+    PASS  faults       6 of 6 items passed, 439 s
+    SIGNOFF OPEN mlsd_top_narrow_reads (not signed off): 30 passed; open: lvs; not applicable: antenna, rebuilt, record
+
+Its figures: setup +89.9 ps at SS, hold +16.4 ps at FF, 152.84 mW at TT, cell area 1,844.5 um2 (the base's),
+wire 316,335 um. The wire is 246 um (0.08%) longer than release 1.3's top in its own sign-off (316,089 um in
+``clean-signoff-6`` and ``clean-signoff-7``), with 117 vias more (157,127 against 157,010); the 313,431 um that ``runs/signoff.csv`` held for ``mlsd_top`` comes from ``signoff-record-1``, an
+earlier base, which is why the first version's 316,334 um looked 0.9% longer.
+
+The mutant draw on the changed RTL differs from the base's, and of its 30 mutants one survives the whole
+bench: ``step_slot[i-1]`` inverted in the row-4 east tile, which makes ``update_slot`` the inverse of the slot
+that issued each step. Every register after the update stage that belongs to a slot is chosen by
+``update_slot`` alone, so the mutant renames the two slots from there on and changes no output (design review
+V2, an argument and not a proof). Planted by hand in a copy of the changed RTL (line 153 of
+``mlsd_tile_control.sv``, every iteration), the top's bench passed all 16 runs with it in all sixteen tiles and
+the tile's bench all 14; it stands in ``signoff/pending`` as ``step_slot_mutant``. The two control mutants of
+the table's write enable survive as in release 1.3 (design review V1).
+
 What runs next, on the committed version:
 
-1. The whole sign-off of the changed top, the own checks (scan shift, base-layer comparison with its bad
-   inputs, spares, clock network, flat timing, the macro's power) and ``make handoff``, then the release run.
-   The steps below are for a change that does not come out clean:
+1. The own checks (scan shift, base-layer comparison with its bad inputs, spares, clock network, flat timing,
+   the macro's power) and ``make handoff``, in the release run. The steps below are for a change that does not
+   come out clean:
 2. The M3 term of the new-via score left the NAND2's output via where it was, 35 nm from ``net115``'s via on
    its track. Require room on both sides of a new via's track (or an M3 exit that the held wires leave open
    for a route, not only for the via), let any kept via whose M1 enclosure lies wholly inside its pin move the
@@ -216,8 +252,19 @@ registers, which ``eco/narrow_reads/rtl_against_base.sh`` holds to ``eco/narrow_
 These are the registers that the change reaches: a narrow read turns ERROR (``hreadyout`` low, ``hresp`` high)
 into OKAY with data. The write strobes are not named, and must not be, since writes keep the word-only rule and
 their next state is the same function of the inputs. On the changed top the same comparison passes, so the
-script fails there (its bad input). The tile rehearsal's comparison names 133 registers for one that can differ,
-among them ``u_bmu.distance_q``; that was not traced.
+script fails there (its bad input).
+
+The tile rehearsal's comparison names 133 registers for one that can differ. Its list of points
+(``points.txt`` of that run) was read: one is the changed register (``u_output_buffer.out_data[0]``); 45 are
+elements of two-dimensional arrays whose netlist names run on in the first row (the RTL's
+``u_bmu.distance_q[1][0]`` to ``[31]``, ``u_bmu.window_q[1][0]`` to ``[2]`` and
+``u_survivor_select.ext_pm_q[1][0]`` to ``[9]``, where the netlist has ``distance_q[0][32]`` to ``[63]``,
+``window_q[0][3]`` to ``[5]`` and ``ext_pm_q[0][10]`` to ``[19]``, listed as "only in the final netlist"); and
+the other 87 are the registers that those feed (``u_bmu.metric[32]`` to ``[63]``, ``u_bmu.window_hot[5]`` to
+``[9]``, ``u_survivor_select.competitor_pm`` and ``pm_state``). When no register differs, the comparison pairs
+the renamed elements and passes; with one differing register it leaves them unpaired. So the 132 others follow
+from the names of those arrays, not from the change (how the command pairs registers was not looked into
+further). The top's comparison names exactly the three.
 
 Other checks of the change
 --------------------------

@@ -39,7 +39,7 @@ mlsd_top_narrow_reads,core_area_um2,161791
 mlsd_top_narrow_reads,die_area_um2,163750
 mlsd_top_narrow_reads,excepted_endpoints,390
 mlsd_top_narrow_reads,exceptions,16
-mlsd_top_narrow_reads,hold_slack_ns,0.016399
+mlsd_top_narrow_reads,hold_slack_ns,0.016398
 mlsd_top_narrow_reads,max_delays_ns,10.903
 mlsd_top_narrow_reads,period_ns,0.903
 mlsd_top_narrow_reads,power_mw,152.838
@@ -47,4 +47,4 @@ mlsd_top_narrow_reads,setup_slack_ns,0.089888
 mlsd_top_narrow_reads,sustained_gbd,13.289
 mlsd_top_narrow_reads,synth_cells,9510
 mlsd_top_narrow_reads,timed_endpoints,15547
-mlsd_top_narrow_reads,wire_length_um,316334
+mlsd_top_narrow_reads,wire_length_um,316335
