@@ -15,28 +15,29 @@ registers in `doc/interface.rst`, the design review in `doc/design_review.rst` a
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
 **Release 1.3.1 is in progress** and has no release commit yet: the head makes the narrow-read change on
-release 1.3's base layers, but the release's single `make signoff` from a clean checkout has not run. Revision 1
-of release 1.3's base (specification, Metal revisions) answers AHB-Lite reads of 8 bits at any byte and of 16
-bits at an even address with OKAY and the whole register, and its ID reads 0x4D4C_0101 (interface, Changes). The
-frozen RTL and flows stay as release 1.3 has them. The RTL and bench changes are patches in `eco/narrow_reads`,
-applied to a copy, and the change is the top's `top-change` stage on the routed base, from a committed change
-list that moves 35 pins onto nine spares of group `south2` (`runs/metal-rev1-1.rst`). `make signoff` now
-rebuilds release 1.3's base, holds its final DEFs and its tile's GDS to release 1.3's, makes the change and
-signs off the changed top with its own configuration (`signoff/mlsd_top_narrow_reads.toml`, with a `[frozen]`
-table on the base). Where it stands (`runs/metal-rev1-1.rst`, on a copy of `clean-signoff-7`'s build):
+release 1.3's base layers, and the release's single `make signoff` from a clean checkout has not yet come to an
+end. Revision 1 of release 1.3's base (specification, Metal revisions) answers AHB-Lite reads of 8 bits at any
+byte and of 16 bits at an even address with OKAY and the whole register, and its ID reads 0x4D4C_0101
+(interface, Changes). The frozen RTL and flows stay as release 1.3 has them. The RTL and bench changes are
+patches in `eco/narrow_reads`, applied to a copy, and the change is the top's `top-change` stage on the routed
+base, from a committed change list that moves 37 pins and one via and puts ten spares of group `south2` into
+the logic (`runs/metal-rev1-1.rst`). `make signoff` now rebuilds release 1.3's base, holds its final DEFs and
+its tile's GDS to release 1.3's, makes the change and signs off the changed top with its own configuration
+(`signoff/mlsd_top_narrow_reads.toml`, with a `[frozen]` table on the base). Where it stands
+(`runs/metal-rev1-1.rst`, on a copy of `clean-signoff-7`'s build):
 
 - the changed RTL passes the bench with every legal and illegal narrow transfer, coverage, mutants and six
   planted faults of the new rule, and the four-state simulation;
-- the first clean routing of the change kept every base layer of the top, M1 and V0 included, and its
-  sign-off passed every check but `routing` and `drc`, which each found the same two corner-to-corner spacings
-  beside the change (M2.S.6 and M3.S.6), and the `tool:` n-well row of `lvs`: `frozen` (no cell added, removed,
-  moved or resized), `rtl`, `equiv`, `gatesim`, `slack` (+89.9 / +16.4 ps, as release 1.3), `ir` and `power`
-  among them;
-- the stage now checks those corners itself (as the kit's deck writes the rule) and routes again with them
-  guarded, and the committed change list routes clean in two rounds: no router marker, no corner marker, the
-  held layout and the clock nets' spacing kept, with sign-off's `routing`, `frozen` and `rtl` passing on it.
-  Its `drc` and the rest of its sign-off, the own checks on it, `make handoff` and the release run have not run
-  yet.
+- the committed change list routes clean in two rounds of the stage (no router marker, no corner marker, the
+  held layout and the clock nets' spacing kept), and every base layer of the changed top, M1 and V0 included,
+  equals the base's;
+- the whole sign-off of the changed top (run `rec11`) gives SIGNOFF OPEN on the `tool:` n-well row alone,
+  with 30 checks passing: `frozen` (no cell added, removed, moved or resized), `rtl`, `equiv`, `gatesim`
+  (24 of 24), `drc`, `routing`, `slack` (+89.9 / +16.4 ps, as release 1.3), `ir`, `power` (152.84 mW at TT)
+  and `faults` among them. Its mutant draw leaves one survivor, argued to change no output and listed in
+  `signoff/pending` (design review V2);
+- `make handoff` now holds the views to release 1.3's by content: the tile's views and the top's LEF must be
+  the same, the top's netlist and GDS must differ (`eco/narrow_reads/handoff_views.sh`).
 
 **Release 1.3** is commit 1186038 (`runs/release-1-3.rst`). **The design is not signed off**: the tile has
 SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
@@ -214,10 +215,9 @@ change passes on a copy of the release's routed tile (`runs/rehearsal-2.rst`). T
 without the spare and clock-network checks, and for releases 1.1 and 1.0, but that their flat timing left the
 chain inputs untimed in `shift` and their power at SS was added up by hand.
 
-Open for release 1.3.1: the committed narrow-read change routes clean in the stage, and sign-off's `routing`,
-`frozen` and `rtl` pass on it, but only its first version was signed off whole, and that one failed `routing`
-and `drc` on two corner-to-corner spacings beside the change. The deck's `drc` and the rest of the sign-off of
-the committed version, the own checks and hand-off views on it, and the release run are next
+Open for release 1.3.1: the committed narrow-read change is signed off whole on a copy of release 1.3's build
+(SIGNOFF OPEN on the n-well row alone, run `rec11`), but the release run, `make signoff` from a clean checkout
+with an empty build folder, with its own checks and `make handoff` on its build, has not ended
 (`runs/metal-rev1-1.rst`).
 
 Open, each in `signoff/pending` with its figure and cause:
@@ -227,7 +227,10 @@ Open, each in `signoff/pending` with its figure and cause:
   well of the top tapped (`runs/wells-1.rst`, `runs/wells-3.rst`, and again in `clean-signoff-7` with the same
   command, 1.6d);
 - two control mutants of the top's draw (the table's write enable) that no sequence at the top's ports can
-  show, answered by the tile-level bench and argued in the design review (V1).
+  show, answered by the tile-level bench and argued in the design review (V1);
+- one mutant of the changed top's draw (`step_slot[i-1]` inverted in a tile's control), which renames the
+  tile's two slots from the update stage on and changes no output: argued in the design review (V2), not
+  proved; both benches pass with it planted.
 
 Weaknesses found and not yet mended:
 
@@ -245,9 +248,12 @@ Weaknesses found and not yet mended:
 - Power is measured on tile 0, which every beat passes, so the spine's saving in the northern tiles is not in
   the macro's figure.
 - The tile rehearsal's comparison of the changed RTL with the base netlist fails as it must but names 133
-  registers (`u_bmu.distance_q` among them) where one can differ, which was not traced. The top's change,
-  which the same comparison judges, names exactly the three that it can reach (`runs/metal-rev1-1.rst`). The
-  clock nets' non-default spacing is now kept and checked for every change (`eco/metal`).
+  registers where one can differ: read from its list, the other 132 are elements of three two-dimensional
+  arrays that the netlist names differently (`u_bmu.distance_q[1][*]` as `distance_q[0][32+]`) and the
+  registers that they feed, which the comparison pairs only when nothing differs; how the command pairs them
+  was not looked into. The top's change names exactly the three registers that it can reach
+  (`runs/metal-rev1-1.rst`). The clock nets' non-default spacing is now kept and checked for every change
+  (`eco/metal`).
 - The hand-off read-back of the tile reads hold at FF 0.8 ps better than sign-off (+11.5 against +10.7 ps,
   `runs/handoff-4.rst`); release 1.2's agreed within 0.1 ps. Not traced.
 
@@ -344,7 +350,10 @@ keeps two.
   `make signoff-top` still signs off the base top alone.
 - `make handoff` writes the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of both
   levels into `build/handoff` and reads each back (`doc/integration.rst`); the top's views come from the
-  changed top.
+  changed top. It then compares each view by content with release 1.3's (`scripts/compare_views.py`, the
+  digests in `eco/narrow_reads/base_views.txt`: a GDS by its geometry, a SPEF without its date line): the
+  tile's views and the top's LEF must be release 1.3's and the top's netlist and GDS must differ, and the
+  comparison must fail on a copy with one line of the top's LEF changed.
 - `make model`, `make vectors` (rewrites `tests/cases/` from `model/gen_cases.py`), `make tile-place`,
   `make top-place`, `make tile-checks`, `make top-checks`.
 - Power analysis, run by hand on a routed level: `scripts/power_table.tcl` splits a power check's figure by class
