@@ -306,9 +306,14 @@ For software:
 For the chip:
 
 - Every base layer, M1 and V0 included, is that of release 1.3, so a die of release 1.3 becomes release 1.3.1
-  with new masks from V1 up. The layers that differ, and by how much, are in run ``metal-rev1-1``.
-- The outline, pins, blockages and LEF are unchanged, and so are the tile's GDS, LEF and timing views. The
-  macro's GDS, netlist, SPEF and Liberty views change, the Liberty only in the timing of the AHB-Lite pins.
+  with new masks from V1 up. The layers that differ, and by how much, are in runs ``metal-rev1-1`` and
+  ``clean-signoff-8``.
+- The outline, pins and blockages are unchanged: the LEF holds release 1.3's macro, pins and rectangles, with
+  the supply pins ``VDD`` and ``VSS`` written first instead of last (run ``handoff-5``). Every view of the tile
+  is release 1.3's, and so are the macro's SDC files. The macro's GDS, netlist and SPEF change with the
+  change's wiring, and its Liberty models in the arcs of the AHB-Lite inputs (up to 297 ps at SS on
+  ``ahb_hwrite``, within the 1.2 ns input budget), in the ``hclk`` insertion (0.1 to 0.2 ps), in the area
+  figure (0.27 um2) and in the order of the supply pins.
 
 Hand-off views
 ==============

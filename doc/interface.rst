@@ -475,7 +475,8 @@ Changes
 =======
 
 Changes to the interface after release 1.3 are numbered. Each keeps the base layers of release 1.3 and is made
-in metal, so the macro's outline, pins and timing views stay as they were.
+in metal, so the macro's outline, pins and abstract stay as they were; its timing models change on the paths
+that a change reroutes.
 
 ====  =============  ======================================================================================
 No.   Release        Change

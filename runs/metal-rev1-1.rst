@@ -177,20 +177,20 @@ V2, an argument and not a proof). Planted by hand in a copy of the changed RTL (
 the tile's bench all 14; it stands in ``signoff/pending`` as ``step_slot_mutant``. The two control mutants of
 the table's write enable survive as in release 1.3 (design review V1).
 
-What runs next, on the committed version:
+The release run (``clean-signoff-8``) then made the same change from a clean checkout, with the same final
+DEF and netlist, and ran every own check on it, and ``make handoff`` its views (``handoff-5``). For a change
+that does not come out clean, the next steps would be:
 
-1. The own checks (scan shift, base-layer comparison with its bad inputs, spares, clock network, flat timing,
-   the macro's power) and ``make handoff``, in the release run. The steps below are for a change that does not
-   come out clean:
-2. The M3 term of the new-via score left the NAND2's output via where it was, 35 nm from ``net115``'s via on
+1. The M3 term of the new-via score left the NAND2's output via where it was, 35 nm from ``net115``'s via on
    its track. Require room on both sides of a new via's track (or an M3 exit that the held wires leave open
    for a route, not only for the via), let any kept via whose M1 enclosure lies wholly inside its pin move the
    same way, or take the second AND from a gate whose pins are clear (group ``south1``'s AO22, 40 um west,
    has some 700 ps of setup to spare on these paths).
-3. Failing those, keep the tie net's base wiring and cut only the branches to the pins that leave it.
-4. Then the stage's sign-off and own checks again, ``make handoff`` on the changed top, and the release run.
+2. Failing those, keep the tie net's base wiring and cut only the branches to the pins that leave it.
+3. Then the stage's sign-off and own checks again, ``make handoff`` on the changed top, and a release run.
 
-The hand-off views, the macro's power, flat timing and scan shift of a clean version were not run. Scan shift
+On the committed version the hand-off views, the macro's power, flat timing, scan shift and the other own
+checks ran in ``clean-signoff-8`` and ``handoff-5``. Scan shift
 (17 chains), the four-state simulation of the changed RTL, the n-well, slice-column, SLVT, utilization and spare
 checks and the base-layer comparison passed on the first version (``make scan-shift xprop-change final-checks
 change-base-layers``); the clock-network check failed there on the hrdata[0] register's D pin, which the change

@@ -14,30 +14,63 @@ The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
 `doc/integration.rst`. Run records are in `runs/`, listed in `runs/index.rst`.
 
-**Release 1.3.1 is in progress** and has no release commit yet: the head makes the narrow-read change on
-release 1.3's base layers, and the release's single `make signoff` from a clean checkout has not yet come to an
-end. Revision 1 of release 1.3's base (specification, Metal revisions) answers AHB-Lite reads of 8 bits at any
-byte and of 16 bits at an even address with OKAY and the whole register, and its ID reads 0x4D4C_0101
-(interface, Changes). The frozen RTL and flows stay as release 1.3 has them. The RTL and bench changes are
-patches in `eco/narrow_reads`, applied to a copy, and the change is the top's `top-change` stage on the routed
-base, from a committed change list that moves 37 pins and one via and puts ten spares of group `south2` into
-the logic (`runs/metal-rev1-1.rst`). `make signoff` now rebuilds release 1.3's base, holds its final DEFs and
-its tile's GDS to release 1.3's, makes the change and signs off the changed top with its own configuration
-(`signoff/mlsd_top_narrow_reads.toml`, with a `[frozen]` table on the base). Where it stands
-(`runs/metal-rev1-1.rst`, on a copy of `clean-signoff-7`'s build):
+**Release 1.3.1** is commit 28459c7 (`runs/release-1-3-1.rst`), metal revision 1 of release 1.3's base.
+**The design is not signed off**, for release 1.3's one item: the tile has SIGNOFF PASS, and the changed top
+is SIGNOFF OPEN on the n-well item of its `lvs` alone, a fault of the sign-off command listed in
+`signoff/pending`, for which the project's own well check stands in. Revision 1 answers AHB-Lite reads of 8
+bits at any byte and of 16 bits at an even address with OKAY and the whole register, and its ID reads
+0x4D4C_0101 (interface, Changes; specification, Metal revisions). Clock, constraints of both modes, outlines,
+depth and every target are release 1.3's, and so are the tile and every base layer of the top:
 
-- the changed RTL passes the bench with every legal and illegal narrow transfer, coverage, mutants and six
-  planted faults of the new rule, and the four-state simulation;
-- the committed change list routes clean in two rounds of the stage (no router marker, no corner marker, the
-  held layout and the clock nets' spacing kept), and every base layer of the changed top, M1 and V0 included,
-  equals the base's;
-- the whole sign-off of the changed top (run `rec11`) gives SIGNOFF OPEN on the `tool:` n-well row alone,
-  with 30 checks passing: `frozen` (no cell added, removed, moved or resized), `rtl`, `equiv`, `gatesim`
-  (24 of 24), `drc`, `routing`, `slack` (+89.9 / +16.4 ps, as release 1.3), `ir`, `power` (152.84 mW at TT)
-  and `faults` among them. Its mutant draw leaves one survivor, argued to change no output and listed in
-  `signoff/pending` (design review V2);
-- `make handoff` now holds the views to release 1.3's by content: the tile's views and the top's LEF must be
-  the same, the top's netlist and GDS must differ (`eco/narrow_reads/handoff_views.sh`).
+- the frozen RTL and flows stay as release 1.3 has them; the RTL and bench changes are patches in
+  `eco/narrow_reads`, applied to a copy, and the bench adds every legal and illegal narrow transfer, with six
+  planted faults of the new rule, each caught;
+- the change is the top's `top-change` stage on the routed base, from a committed change list that moves 37
+  pins and one via and puts ten spares of group `south2` into the logic, 13.4 to 28.2 um from it, with no cell
+  added, removed, moved or resized (`runs/metal-rev1-1.rst`);
+- every base layer of the changed top, tiles merged, M1 and V0 included, equals release 1.3's; V1 to M6 differ
+  by 0.0015 to 3.48 um2 a layer, and M7 and above are the same. The new paths keep at least +691.1 ps of setup
+  at SS and +55.7 ps of hold at FF, and the top's worst paths are the base's.
+
+From a clean checkout of 28459c7, left untouched while it ran, `make signoff` rebuilt release 1.3's base from an
+empty build folder, held both final DEFs to release 1.3's checksums and the tile's GDS to its geometry, made
+the change, and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the changed top on that item alone in
+4 h 14 min, and every own check passed: scan shift through all 17 chains, the four-state simulation of both RTLs,
+the base-layer comparison with its moved-cell, unlisted-spare and reclocked-register bad inputs, the RTL
+against the base (naming exactly `ahb_hrdata`, `u_ahb_slave.hreadyout` and `u_ahb_slave.hresp`), the macro's
+power and flat timing (`runs/clean-signoff-8.rst`). `make handoff` then wrote the views of that build and read
+each back; against release 1.3's, every view of the tile and the top's SDC files are the same, the top's LEF
+holds the same macro and pins with its supply pins written first, and the top's netlist, Liberty, SPEF and
+GDS differ (`runs/handoff-5.rst`). After 28459c7 the head adds the comparison of the views to `make handoff`,
+design review V2 with a pending row for the changed top's mutant survivor, and records; of the files that
+`make signoff` reads, only `signoff/pending` (that row, which is the project's own) and
+`scripts/gds_digest.py` (the same digest, now from a function) changed.
+
+| Release 1.3 against release 1.3.1 | Release 1.3 (`clean-signoff-6`, rebuilt exactly by `clean-signoff-7`) | Release 1.3.1 (`clean-signoff-8`) |
+|---|---|---|
+| 8- and 16-bit AHB-Lite reads; ID | ERROR; 0x4D4C_0100 | OKAY with the whole register; 0x4D4C_0101 |
+| Base layers of the top, up to and including M1; tile GDS | n/a | release 1.3's (V0 and M1 included); release 1.3's geometry |
+| Layers changed, um2 of XOR | n/a | V1 0.0045, M2 0.853, V2 0.047, M3 1.165, V3 0.019, M4 2.623, V4 0.020, M5 3.477, V5 0.0015, M6 0.0045 |
+| Cells added / removed / moved / resized | n/a | 0 / 0 / 0 / 0 |
+| Spares used at the top | none | 10 of group `south2` (9 of 19 left), 0 of the other eleven groups |
+| Top's synthesized cells, sign-off's reference | 9,445 | 9,510 (the changed RTL) |
+| Placed cells: tile / top's own / macro | 31,919 / 12,161 / 522,865 | the same |
+| Top's nets; wire / vias at sign-off | 14,479; 316,089 um / 157,010 | 14,489; 316,335 um / 157,127 |
+| Setup at SS / hold at FF, sign-off: tile; top | +4.0 / +10.7 ps; +89.9 / +16.4 ps | the same |
+| Through the used spares: setup at SS / hold at FF | n/a | at least +691.1 / +55.7 ps |
+| Flat: setup at SS / hold at FF | +9.97 / +13.34 ps | +9.97 / +13.34 ps, the same |
+| Power at TT: macro / top's own | 152.835 / 9.096 mW | 152.838 / 9.099 mW |
+| Power at SS: macro / top's own | 133.117 / 7.504 mW | 133.119 / 7.506 mW |
+| Static IR drop: tile / top | 0.26% / 1.42% | the same |
+| Top's bench / gatesim items; planted faults | 15 / 22; none | 16 / 24; 6 of 6 caught |
+| Top's mutants: all / control | 30 of 30 / 18 of 20 | 29 of 30 / 18 of 20 (design review V2) |
+| Hand-off views that differ from release 1.3's | n/a | top's netlist, Liberty, SPEF and GDS; LEF the same but for the supply pins' order |
+| CI / `make signoff` from an empty build folder | 19 min 59 s / 5 h 17 min | 24 min 32 s (7f89d2d, beside the release run) / 4 h 14 min |
+
+The top's own power rose 0.003 mW at TT, where the ten spares now switch (not traced further). The changed RTL draws other
+mutants than the base's, and its one new survivor, `step_slot[i-1]` inverted in a tile's control, renames the
+tile's two slots from the update stage on and changes no output (argued, not proved; both benches pass with it
+planted).
 
 **Release 1.3** is commit 1186038 (`runs/release-1-3.rst`). **The design is not signed off**: the tile has
 SIGNOFF PASS, and the top is SIGNOFF OPEN on one item of its `lvs` alone, where the sign-off command counts the
@@ -66,8 +99,8 @@ alone, and every own check passed, flat timing of the top with its sixteen tiles
 (`runs/clean-signoff-7.rst`). It rebuilt the final databases of `clean-signoff-6` (953ed36) exactly (the same
 final DEF at both levels), so the figures of that run and of the runs made on its databases hold for the
 release. `make handoff` then wrote the views of that build and read each back (`runs/handoff-4.rst`). After
-1186038 the head adds the rehearsal's held-net routing (`eco/rehearsal`, `runs/rehearsal-2.rst`) and records;
-no stage of `make signoff` reads those files.
+1186038 the rehearsal's held-net routing (`eco/rehearsal`, `runs/rehearsal-2.rst`) and then release 1.3.1's
+change were added; `make signoff` of release 1.3.1 rebuilds release 1.3's base exactly.
 
 | Release 1.2 against release 1.3 | Release 1.2 (`clean-signoff-5`) | Release 1.3 (`clean-signoff-6`, rebuilt exactly by `clean-signoff-7`) |
 |---|---|---|
@@ -160,7 +193,8 @@ um2) and the top 269.68 x 728.73 um (196,524 um2).
 
 ## Targets and results
 
-Release 1.3's figures come from `clean-signoff-6` (953ed36), whose final databases `clean-signoff-7`, the run of
+Release 1.3.1's figures come from `clean-signoff-8`, the run of `make signoff` from a clean checkout of 28459c7
+with an empty build folder, and from `handoff-5` on its build. Release 1.3's come from `clean-signoff-6` (953ed36), whose final databases `clean-signoff-7`, the run of
 `make signoff` from a clean checkout of 1186038 with an empty build folder, rebuilt exactly, and from the
 hand-off of each; `clean-signoff-7` gives the time of `make signoff`. Release 1.2's come from `clean-signoff-5`,
 the run of `make signoff` from a clean checkout of cd25c13 with an empty build folder, and from `handoff-3` on
@@ -170,39 +204,50 @@ are those of `tile-route-3` and `signoff-top-4` (same final DEF and netlist), so
 those databases hold for it; release 1.0's from `clean-signoff-1` (commit 0f8b8e2). The Run column names the
 runs of releases 1.0 and 1.1 where another run gives the figure.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
-|---|---|---|---|---|---|---|
-| Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | 12.000 | 12.000 | |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | tile +6.6 ps setup, +8.2 ps hold at FF; top +94.6 ps setup, +17.8 ps hold at FF | tile +4.0 ps setup, +10.7 ps hold at FF; top +89.9 ps setup, +16.4 ps hold at FF | |
-| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | every mode and corner met, worst +12.00 ps of setup at SS and +9.81 ps of hold at FF, both inside a tile | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile | |
-| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | within 1.5 ps: +140.1 / +141.3 ps setup at SS, +77.1 / +78.2 ps hold at FF, and now timed in `shift` too | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF | |
-| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | 26,515 at synthesis, 31,411 routed | 26,515 at synthesis, 31,919 routed (456 spares) | |
-| Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | 3,943 um2 at synthesis, 4,942 um2 routed | 3,943 um2 at synthesis, 5,004 um2 routed | |
-| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | 9,445 at synthesis, 11,775 routed (1,085 hold buffers) | 9,445 at synthesis, 12,161 routed (1,151 hold buffers, 228 spares) | `signoff-top-4` |
-| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 665,254 (16 x 40,713 + 13,846) | 538,802 (16 x 33,042 + 10,130) | 514,351 (16 x 31,411 + 11,775) | 522,865 (16 x 31,919 + 12,161) | |
-| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 544,366 (16 x 33,561 + 7,390) | 432,014 (16 x 26,539 + 7,390) | 433,275 (16 x 26,510 + 9,115) | 433,275, as in release 1.2: the spares, added in the layout, are not in the figure | |
-| Tile outline | about 1.6:1, 54% at floorplan | 126.198 x 79.650 um (10,052 um2), 60.2% routed | 115.182 x 72.630 um (8,366 um2), 63.7% routed | the same, 62.4% routed | the same, 63.2% routed | |
-| Top outline | two columns of eight, channels at most 10 um | 269.68 x 728.73 um (196,524 um2) | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | the same | the same | |
-| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | tile 2.14%, top 3.66% | tile 4.06%, top 5.77% | tile 3.27%, top 7.09% | |
-| Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | |
-| Routing layers | tile M1 to M6, top M1 to M7 | as required | as required | as required | as required | |
-| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | tile 0.33%, top 1.55% | tile 0.30%, top 1.27% | tile 0.26%, top 1.42% | |
-| Power at TT, workload | none set | 186.5 mW (38.1 mW clock) | 169.4 mW (36.8 mW clock) | 151.5 mW (30.8 mW clock), -10.5% | 152.8 mW (31.3 mW clock), +0.85% | `power-ss-2` |
-| Power at SS, workload | none set | 157.4 mW (32.4 mW clock), added up by hand | 146.6 mW (31.2 mW clock), added up by hand | 133.2 mW (26.5 mW clock), by script, -9.1% | 133.1 mW (26.5 mW clock), by script, -0.1% | `power-ss-2` |
-| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | macro 599.7 to 689.5 ps / 404.7 to 455.9 ps; tile 243.7 to 312.2 ps / 157.1 to 190.8 ps | macro 621.96 to 723.25 ps / 408.47 to 470.91 ps; tile 264.6 to 322.9 ps / 158.9 to 193.0 ps | `handoff-2` |
-| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | tile 17.0 ps, top 24.7 ps | tile 16.9 ps, top 25.6 ps | tile 22.6 ps, top 34.4 ps | |
-| Slew at SS | Liberty's 320 ps | met at both levels | met at both levels | met at both levels | met at both levels | |
-| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | |
-| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | |
-| Router and deck DRC | clean | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels | |
-| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | the same | the same | `wells-3` |
-| Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | all written and read back | all written and read back | `handoff-2` |
-| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | 4 h 19 min (`clean-signoff-5`, beside other runs, with the macro's power added) | 5 h 17 min (`clean-signoff-7`, beside other runs) | |
-| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | 16 min 13 s (clean clone of cd25c13) | 19 min 59 s (clean clone of 11d1ad7) | |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.3.1 | Run |
+|---|---|---|---|---|---| --- |---|
+| Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 | 12.000 | 12.000 | 12.000 | |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +7.8 ps setup, +8.9 ps hold at FF; top +95.8 ps setup, +9.4 ps hold at FF | tile +7.7 ps setup, +10.9 ps hold at FF; top +66.7 ps setup, +6.9 ps hold at FF | tile +6.6 ps setup, +8.2 ps hold at FF; top +94.6 ps setup, +17.8 ps hold at FF | tile +4.0 ps setup, +10.7 ps hold at FF; top +89.9 ps setup, +16.4 ps hold at FF | as release 1.3: tile +4.0 ps setup, +10.7 ps hold at FF; top +89.9 ps setup, +16.4 ps hold at FF; through the used spares at least +691.1 ps setup and +55.7 ps hold at FF | |
+| Flat timing, top with its sixteen tiles | met in every mode and corner | worst +0.20 ps of setup at SS (chain input `scan_in[14]`), +8.89 ps of hold at FF | every mode and corner met, worst +13.57 ps of setup at SS (inside a tile) and +6.94 ps of hold at FF (`scan_in[16]` into the fabric synchronizer) | every mode and corner met, worst +12.00 ps of setup at SS and +9.81 ps of hold at FF, both inside a tile | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile, as release 1.3 | |
+| Chain inputs, flat against the top alone | none set | the tile model up to 52 ps optimistic against its netlist | within 1 ps: +65.7 / +66.7 ps setup at SS, +114.3 / +115.0 ps hold at FF | within 1.5 ps: +140.1 / +141.3 ps setup at SS, +77.1 / +78.2 ps hold at FF, and now timed in `shift` too | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF, as release 1.3 | |
+| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 36,505 at synthesis, 40,713 routed | 26,544 at synthesis, 33,042 routed | 26,515 at synthesis, 31,411 routed | 26,515 at synthesis, 31,919 routed (456 spares) | the tile of release 1.3 | |
+| Tile cell area | none set | 4,814 um2 at synthesis, 5,753 um2 routed | 3,939 um2 at synthesis, 5,046 um2 routed | 3,943 um2 at synthesis, 4,942 um2 routed | 3,943 um2 at synthesis, 5,004 um2 routed | the tile of release 1.3 | |
+| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 7,506 at synthesis, 13,846 routed (3,848 hold buffers) | 7,506 at synthesis, 10,130 routed (1,637 hold buffers) | 9,445 at synthesis, 11,775 routed (1,085 hold buffers) | 9,445 at synthesis, 12,161 routed (1,151 hold buffers, 228 spares) | 9,510 at synthesis of the changed RTL, 12,161 routed as in release 1.3 (10 of the 228 spares in use) | `signoff-top-4` |
+| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 665,254 (16 x 40,713 + 13,846) | 538,802 (16 x 33,042 + 10,130) | 514,351 (16 x 31,411 + 11,775) | 522,865 (16 x 31,919 + 12,161) | 522,865, as release 1.3 | |
+| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 544,366 (16 x 33,561 + 7,390) | 432,014 (16 x 26,539 + 7,390) | 433,275 (16 x 26,510 + 9,115) | 433,275, as in release 1.2: the spares, added in the layout, are not in the figure | 433,333 (16 x 26,510 + 9,173), from the changed RTL | |
+| Tile outline | about 1.6:1, 54% at floorplan | 126.198 x 79.650 um (10,052 um2), 60.2% routed | 115.182 x 72.630 um (8,366 um2), 63.7% routed | the same, 62.4% routed | the same, 63.2% routed | the same, 63.2% routed | |
+| Top outline | two columns of eight, channels at most 10 um | 269.68 x 728.73 um (196,524 um2) | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | the same | the same | the same | |
+| SLVT share | at most 28% of cells per level | tile 2.37%, top 3.23% | tile 2.14%, top 3.66% | tile 4.06%, top 5.77% | tile 3.27%, top 7.09% | tile 3.27%, top 7.09% | |
+| Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | 0 of 3,320 | |
+| Routing layers | tile M1 to M6, top M1 to M7 | as required | as required | as required | as required | as required; the change on V1 to M6 | |
+| Static IR drop | 1% tile, 2% top | tile 0.32%, top 1.73% | tile 0.33%, top 1.55% | tile 0.30%, top 1.27% | tile 0.26%, top 1.42% | tile 0.26%, top 1.42% | |
+| Power at TT, workload | none set | 186.5 mW (38.1 mW clock) | 169.4 mW (36.8 mW clock) | 151.5 mW (30.8 mW clock), -10.5% | 152.8 mW (31.3 mW clock), +0.85% | 152.8 mW (31.3 mW clock), +0.003 mW | `power-ss-2` |
+| Power at SS, workload | none set | 157.4 mW (32.4 mW clock), added up by hand | 146.6 mW (31.2 mW clock), added up by hand | 133.2 mW (26.5 mW clock), by script, -9.1% | 133.1 mW (26.5 mW clock), by script, -0.1% | 133.1 mW (26.5 mW clock), +0.002 mW | `power-ss-2` |
+| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 738 to 895 ps / 482 to 583 ps; tile 209 to 283 ps / 134 to 176 ps | macro 539 to 648 ps / 367 to 429 ps; tile 193 to 260 ps / 128 to 162 ps | macro 599.7 to 689.5 ps / 404.7 to 455.9 ps; tile 243.7 to 312.2 ps / 157.1 to 190.8 ps | macro 621.96 to 723.25 ps / 408.47 to 470.91 ps; tile 264.6 to 322.9 ps / 158.9 to 193.0 ps | as release 1.3 (`handoff-5`) | `handoff-2` |
+| Clock slew at TT | at most 60 ps | tile 20.4 ps, top 30.7 ps | tile 17.0 ps, top 24.7 ps | tile 16.9 ps, top 25.6 ps | tile 22.6 ps, top 34.4 ps | tile 22.6 ps, top 34.4 ps | |
+| Slew at SS | Liberty's 320 ps | met at both levels | met at both levels | met at both levels | met at both levels | met at both levels | |
+| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | 17 shifted through the routed netlists | |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 30 of 30 and 18 of 20 (top), 100% (tile) | 29 of 30 and 18 of 20 (changed top; the new survivor changes no output, design review V2), 100% (tile) | |
+| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | |
+| Router and deck DRC | clean | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels | 0 at both levels | |
+| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | the same | the same | the same | the same | `wells-3` |
+| Gate-level simulation | every run passes | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at each level | 22 of 22 at the tile, 24 of 24 at the changed top | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back | all written and read back | all written and read back | all written and read back | all written and read back; the tile's views and the top's SDC and LEF (pin order aside) are release 1.3's | `handoff-2` |
+| `make signoff` from an empty build folder | none set | 4 h 15 min to 4 h 50 min | 2 h 35 min (`clean-signoff-3`), 2 h 40 min (`clean-signoff-2`) | 4 h 19 min (`clean-signoff-5`, beside other runs, with the macro's power added) | 5 h 17 min (`clean-signoff-7`, beside other runs) | 4 h 14 min (`clean-signoff-8`, with the change and its checks) | |
+| CI (`bash .ci/run`) | about 20 minutes | 14.2 min (clean clone of d34482b) | 11 min 14 s (clean clone of 96ce457) | 16 min 13 s (clean clone of cd25c13) | 19 min 59 s (clean clone of 11d1ad7) | 24 min 32 s (clean clone of 7f89d2d, beside the release run) | |
 
 ## What is closed and what is open
+
+In release 1.3.1, closed at the tile: every check of `signoff run` (SIGNOFF PASS), the record check included.
+Closed at the changed top: every check but the n-well item of `lvs`, `frozen` (no cell added, removed, moved or
+resized), `rtl` (the changed RTL against the changed top), the six planted faults and the record check included.
+Own checks passing on the same build (`runs/clean-signoff-8.rst`): release 1.3's base rebuilt and held to its
+final DEFs and tile GDS, the held layout, clock-rule and corner spacing of the change, every base layer of the
+changed GDS the base's (with its bad inputs), the spares used and left by group, the RTL against the base
+naming exactly the registers that the change reaches, scan shift through all 17 chains, the four-state
+simulation of both RTLs, the n-well tap check of both GDS files, slice columns, SLVT share, utilization, the
+clock network held, the macro's power at TT and SS, and flat timing of the changed top with its sixteen tiles
+in both modes and three corners. `make handoff` writes and reads back every view (`runs/handoff-5.rst`).
 
 In release 1.3, closed at the tile: every check of `signoff run` (SIGNOFF PASS), the record check against the
 figures in `runs/signoff.csv` included. Closed at the top: every check but the n-well item of `lvs`, the record
@@ -214,11 +259,6 @@ inputs in `shift` included (`runs/clean-signoff-7.rst`, `runs/release-1-3.rst`).
 change passes on a copy of the release's routed tile (`runs/rehearsal-2.rst`). The same holds for release 1.2
 without the spare and clock-network checks, and for releases 1.1 and 1.0, but that their flat timing left the
 chain inputs untimed in `shift` and their power at SS was added up by hand.
-
-Open for release 1.3.1: the committed narrow-read change is signed off whole on a copy of release 1.3's build
-(SIGNOFF OPEN on the n-well row alone, run `rec11`), but the release run, `make signoff` from a clean checkout
-with an empty build folder, with its own checks and `make handoff` on its build, has not ended
-(`runs/metal-rev1-1.rst`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -269,10 +309,20 @@ to M7 (the trunk was not touched).
 
 ## Releases
 
-Each release holds its RTL (releases 1.0 and 1.1 frozen at 493cc55, releases 1.2 and 1.3 at 929d408), its testbenches,
+Each release holds its RTL (releases 1.0 and 1.1 frozen at 493cc55, releases 1.2, 1.3 and 1.3.1 at 929d408, with
+release 1.3.1's change as patches in `eco/narrow_reads`), its testbenches,
 the constraints of both modes, the flows of both levels, the sign-off configurations and the hand-off target.
 None is signed off: `signoff run --release` gives SIGNOFF PASS at the tile and SIGNOFF FAIL at the top, on the
 n-well item of `lvs` alone, which is a fault of the command and stays in `signoff/pending`.
+
+**Release 1.3.1** is commit 28459c7. From a clean checkout, `make signoff` rebuilds release 1.3's base, holds it
+to release 1.3's final DEFs and tile GDS, makes the narrow-read change on metal, and signs off and checks both
+levels in 4 h 14 min on 15 cores (`runs/clean-signoff-8.rst`); `make handoff` then writes and reads back the views
+(`runs/handoff-5.rst`). The release record is `runs/release-1-3-1.rst`. Besides the limits of release 1.3:
+
+- A die of release 1.3 becomes release 1.3.1 with new masks from V1 up; ID[7:0] reads the metal revision.
+- The top's Liberty models differ from release 1.3's in the AHB-Lite inputs' arcs (within their 1.2 ns budget),
+  and its LEF lists the same pins with the supply pins first.
 
 **Release 1.3** is commit 1186038. From a clean checkout, `make signoff` rebuilds both levels and runs every
 check in 5 h 17 min on 15 cores beside other runs (`runs/clean-signoff-7.rst`), and `make handoff` then writes
@@ -324,7 +374,8 @@ changed RTL (`make bench-change`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
 placed tile and the placed top, and the top's floorplan and scan checks. It took 31 min from a clean clone of
 84423f6 on 15 cores, with an empty home, `CI=true` and a routing run, a sign-off run and a GDS comparison beside
-it (the changed RTL's mutants take about 13 minutes of it), 19 min 59 s for 11d1ad7 and 16 min 13 s for cd25c13.
+it (the changed RTL's mutants take about 13 minutes of it), 24 min 32 s for 7f89d2d beside the release run's
+sign-off, 19 min 59 s for 11d1ad7 and 16 min 13 s for cd25c13.
 With a third job beside the flow, the top's synthesis ran two Yosys steps at once and failed twice, so `make ci`
 keeps two.
 
