@@ -81,6 +81,19 @@ switch (not traced further). The mutant draw follows the changed RTL; its one ne
 V2). Interface and integration notes: Salakot-MLSD Register Interface, Changes; Salakot-MLSD Integration Notes,
 Metal revision 1.
 
+Release bars
+------------
+
+``signoff run --release`` on the build of ``clean-signoff-8``, after it had ended (``-j 3`` for the tile, ``-j
+6`` for the changed top, beside each other and a CI dry run of 5474304, which passed in 23 min 52 s)::
+
+    SIGNOFF PASS mlsd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  lvs          6 of 7 items passed, 419 s
+    SIGNOFF FAIL mlsd_top_narrow_reads (not signed off): 31 passed; failed: lvs; not applicable: antenna, rebuilt
+
+The changed top fails the release bars on the n-well item alone, as release 1.3's top did; ``lock``, ``goals``,
+``record``, ``coverage``, ``mutants``, ``faults`` and ``drc`` pass under them.
+
 Open
 ----
 

@@ -374,8 +374,8 @@ changed RTL (`make bench-change`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
 placed tile and the placed top, and the top's floorplan and scan checks. It took 31 min from a clean clone of
 84423f6 on 15 cores, with an empty home, `CI=true` and a routing run, a sign-off run and a GDS comparison beside
-it (the changed RTL's mutants take about 13 minutes of it), 24 min 32 s for 7f89d2d beside the release run's
-sign-off, 19 min 59 s for 11d1ad7 and 16 min 13 s for cd25c13.
+it (the changed RTL's mutants take about 13 minutes of it), 23 min 52 s for 5474304 beside two sign-off runs,
+24 min 32 s for 7f89d2d beside the release run's sign-off, 19 min 59 s for 11d1ad7 and 16 min 13 s for cd25c13.
 With a third job beside the flow, the top's synthesis ran two Yosys steps at once and failed twice, so `make ci`
 keeps two.
 
