@@ -9,7 +9,6 @@ SIGNOFF_CORES ?= 6
 
 include flow/mlsd_tile/flow.mk
 include flow/mlsd_top/flow.mk
-include flow/mlsd_top/change.mk
 
 .PHONY: all model vectors bench-top bench-tile early-tile early-top ci signoff clean
 
@@ -38,17 +37,13 @@ early-tile: tile-place
 early-top: top-place
 	signoff run signoff/mlsd_top.toml --early $(TOP_BUILD)/place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
 
-# benches, mutants and coverage of the changed RTL, with the change's own mutants
-bench-change: change-sources
-	signoff run $(CHANGE_CONFIG) --only design,bench,mutants,coverage,faults -j $(SIGNOFF_CORES) --out build/signoff/ci_change_bench
-
 # the test command of the README
 ci:
 	signoff lock
 	$(MAKE) model
-	$(MAKE) xprop xprop-change change-checks
+	$(MAKE) xprop
 	$(MAKE) -j 2 --output-sync=target bench-top ci-flow
-	$(MAKE) -j 2 --output-sync=target bench-tile bench-change
+	$(MAKE) bench-tile
 
 ci-flow:
 	bash scripts/ci_tile.sh
@@ -56,17 +51,14 @@ ci-flow:
 	$(MAKE) top-checks
 	$(MAKE) early-top
 
-# sign-off of the tile and of the changed top, then the own checks
-# Release 1.3's base is built by its own flows and held to its checksums, and the change is
-# made on its routed top. Every part runs even when one fails, and the target fails if any
-# did. The tile is built first, since every part reads it; its sign-off then runs beside the
-# base top's build and the change, and the changed top's sign-off beside the scan, X, layout
-# and base-layer checks. The macro's power, which reads both sign-off reports, follows, and
-# flat timing (two sessions of up to 14 GB each) runs last and alone. Parts that run side by
-# side only read what the stages before them built, and each stage is skipped when its
-# inputs are unchanged.
-SIGNOFF_PARTS := signoff-tile signoff-change scan-shift xprop xprop-change macro-power flat-timing final-checks \
-  change-base-layers change-rtl-base
+# sign-off of both levels from the routed databases, then the own checks
+# Every part runs even when one fails, and the target fails if any did. The tile is built
+# first, since every part reads it; its sign-off then runs beside the top's build, and the
+# top's sign-off beside the scan, X and layout checks. The macro's power, which reads both
+# sign-off reports, follows, and flat timing (two sessions of up to 14 GB each) runs last
+# and alone. Parts that run side by side only read what the
+# stages before them built, and each stage is skipped when its inputs are unchanged.
+SIGNOFF_PARTS := signoff-tile signoff-top scan-shift xprop macro-power flat-timing final-checks
 SIGNOFF_LOGS := build/signoff/parts
 .PHONY: $(SIGNOFF_PARTS)
 
@@ -78,33 +70,25 @@ signoff:
 	if ! $(MAKE) --no-print-directory tile-gds tile-views; then \
 	  echo "make signoff: FAIL in tile-gds (every part reads the tile)"; exit 1; \
 	fi; \
-	$(call SIGNOFF_STAMP,signoff-tile starts beside top-gds and top-change); \
+	$(call SIGNOFF_STAMP,signoff-tile starts beside top-gds); \
 	$(MAKE) --no-print-directory signoff-tile >$(SIGNOFF_LOGS)/signoff-tile.log 2>&1 & tile_job=$$!; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-gds"; \
 	$(call SIGNOFF_STAMP,top-gds ends); \
-	if [ -z "$$failed" ]; then \
-	  $(MAKE) --no-print-directory change-synth >$(SIGNOFF_LOGS)/change-synth.log 2>&1 & synth_job=$$!; \
-	  $(MAKE) --no-print-directory top-change || failed="$$failed top-change"; \
-	  wait $$synth_job || failed="$$failed change-synth"; \
-	  cat $(SIGNOFF_LOGS)/change-synth.log; \
-	  $(call SIGNOFF_STAMP,top-change ends); \
-	fi; \
 	wait $$tile_job || failed="$$failed signoff-tile"; \
 	cat $(SIGNOFF_LOGS)/signoff-tile.log; \
 	$(call SIGNOFF_STAMP,signoff-tile ends); \
-	if [ -n "$$(echo $$failed | grep -w -e top-gds -e top-change -e change-synth)" ]; then \
-	  failed="$$failed signoff-change scan-shift macro-power flat-timing final-checks change-base-layers change-rtl-base (not run: no changed top)"; \
+	if [ -n "$$(echo $$failed | grep -w top-gds)" ]; then \
+	  failed="$$failed signoff-top scan-shift macro-power flat-timing final-checks (not run: no top GDS)"; \
 	  $(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
-	  $(MAKE) --no-print-directory xprop-change || failed="$$failed xprop-change"; \
 	else \
-	  $(call SIGNOFF_STAMP,signoff-change starts beside scan-shift xprop xprop-change final-checks change-base-layers change-rtl-base); \
-	  $(MAKE) --no-print-directory signoff-change >$(SIGNOFF_LOGS)/signoff-change.log 2>&1 & top_job=$$!; \
-	  for part in scan-shift xprop xprop-change final-checks change-base-layers change-rtl-base; do \
+	  $(call SIGNOFF_STAMP,signoff-top starts beside scan-shift xprop final-checks); \
+	  $(MAKE) --no-print-directory signoff-top >$(SIGNOFF_LOGS)/signoff-top.log 2>&1 & top_job=$$!; \
+	  for part in scan-shift xprop final-checks; do \
 	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	  done; \
-	  wait $$top_job || failed="$$failed signoff-change"; \
-	  cat $(SIGNOFF_LOGS)/signoff-change.log; \
-	  $(call SIGNOFF_STAMP,signoff-change ends; macro-power starts); \
+	  wait $$top_job || failed="$$failed signoff-top"; \
+	  cat $(SIGNOFF_LOGS)/signoff-top.log; \
+	  $(call SIGNOFF_STAMP,signoff-top ends; macro-power starts); \
 	  $(MAKE) --no-print-directory macro-power || failed="$$failed macro-power"; \
 	  $(call SIGNOFF_STAMP,macro-power ends; flat-timing starts); \
 	  $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
@@ -116,27 +100,22 @@ signoff:
 signoff-tile: tile-gds
 	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/mlsd_tile
 
-# the base top alone, as release 1.3 signed it off
 signoff-top: top-gds tile-views
 	signoff run signoff/mlsd_top.toml -j $(SIGNOFF_CORES) --out build/signoff/mlsd_top
 
 # power of the whole macro: at TT from both sign-offs, at SS from a power check of each level at SS
 # The top's check counts each tile with the tile's own sign-off figure, which is at TT.
-macro-power: top-change tile-gds tile-views change-sources
-	python3 scripts/macro_power.py --tile build/signoff/mlsd_tile --top build/signoff/mlsd_top_narrow_reads --corner TT
+macro-power: top-gds tile-gds tile-views
+	python3 scripts/macro_power.py --tile build/signoff/mlsd_tile --top build/signoff/mlsd_top --corner TT
 	signoff run signoff/mlsd_tile.toml --only power -D power_corner=SS -j $(SIGNOFF_CORES) --out build/signoff/power_ss_tile
-	signoff run $(CHANGE_CONFIG) --only power -D power_corner=SS -j $(SIGNOFF_CORES) --out build/signoff/power_ss_top
+	signoff run signoff/mlsd_top.toml --only power -D power_corner=SS -j $(SIGNOFF_CORES) --out build/signoff/power_ss_top
 	python3 scripts/macro_power.py --tile build/signoff/power_ss_tile --top build/signoff/power_ss_top --corner SS
 
-scan-shift: top-change tile-final
-	TOP_DB=$(CHANGE_BUILD)/final.odb TILE_DB=$(TILE_BUILD)/final.odb bash scripts/scan_shift_sim.sh
+scan-shift: top-final tile-final
+	TOP_DB=$(TOP_BUILD)/final.odb TILE_DB=$(TILE_BUILD)/final.odb bash scripts/scan_shift_sim.sh
 
-flat-timing: top-change tile-final
-	TOP_NETLIST=$(CHANGE_BUILD)/final.v TOP_SPEF=$(CHANGE_BUILD)/final.spef bash scripts/flat_timing.sh
-
-# the four-state simulation on the changed RTL
-xprop-change: change-sources
-	XPROP_BUILD=build/xprop_change bash scripts/xprop_sim.sh $(CHANGE_BUILD)/src/rtl
+flat-timing: top-final tile-final
+	bash scripts/flat_timing.sh
 
 # slice columns, SLVT share, utilization, n-well taps, spare groups and the clock
 # network through the ECO, of each routed level
@@ -145,18 +124,18 @@ xprop-change: change-sources
 FINAL_CHECK = env CHECK_DB=$(2) $(3) openroad -no_init -no_splash -threads 4 -exit scripts/check_$(1).tcl
 WELL_CHECK = $${PYTHON_EXE:?needs the Python with the klayout module} scripts/check_wells.py --gds $(1) --top $(2)
 
-final-checks: top-change tile-gds
+final-checks: top-gds tile-gds
 	$(call WELL_CHECK,$(TILE_BUILD)/final.gds,mlsd_tile)
-	$(call WELL_CHECK,$(CHANGE_BUILD)/final.gds,mlsd_top)
+	$(call WELL_CHECK,$(TOP_BUILD)/final.gds,mlsd_top)
 	$(call FINAL_CHECK,slice_columns,$(TILE_BUILD)/final.odb)
 	$(call FINAL_CHECK,slvt_share,$(TILE_BUILD)/final.odb)
-	$(call FINAL_CHECK,slvt_share,$(CHANGE_BUILD)/final.odb)
+	$(call FINAL_CHECK,slvt_share,$(TOP_BUILD)/final.odb)
 	$(call FINAL_CHECK,utilization,$(TILE_BUILD)/final.odb,CHECK_MAX_PCT=65)
-	$(call FINAL_CHECK,utilization,$(CHANGE_BUILD)/final.odb,CHECK_MAX_PCT=65)
+	$(call FINAL_CHECK,utilization,$(TOP_BUILD)/final.odb,CHECK_MAX_PCT=65)
 	$(call FINAL_CHECK,spares,$(TILE_BUILD)/final.odb,CHECK_PLACED=$(TILE_BUILD)/place.odb CHECK_REACH_UM=20)
-	$(call FINAL_CHECK,spares,$(CHANGE_BUILD)/final.odb,CHECK_PLACED=$(TOP_BUILD)/place.odb CHECK_USED=$(CHANGE_BUILD)/spares_used.txt)
+	$(call FINAL_CHECK,spares,$(TOP_BUILD)/final.odb,CHECK_PLACED=$(TOP_BUILD)/place.odb)
 	$(call FINAL_CHECK,clock_network,,CHECK_BEFORE=$(TILE_BUILD)/route.odb CHECK_AFTER=$(TILE_BUILD)/final.odb CHECK_CLOCKS=clk)
-	$(call FINAL_CHECK,clock_network,,CHECK_BEFORE=$(TOP_BUILD)/route.odb CHECK_AFTER=$(CHANGE_BUILD)/final.odb CHECK_CLOCKS="clk hclk")
+	$(call FINAL_CHECK,clock_network,,CHECK_BEFORE=$(TOP_BUILD)/route.odb CHECK_AFTER=$(TOP_BUILD)/final.odb CHECK_CLOCKS="clk hclk")
 
 # rehearsal of a metal-only change on a copy of the routed tile; the design stays as it is
 .PHONY: rehearsal

@@ -71,7 +71,8 @@
       "+test=reset_min +seed=2 +sweep=fall",
       "+test=reconfig +seed=5",
       "+test=directed",
-      "+test=idle_disable +seed=6"
+      "+test=idle_disable +seed=6",
+      "+test=ahb +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_BUILD ?= $(CHANGE_BUILD)
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 HANDOFF_STA := sta -no_init -no_splash -exit
@@ -38,14 +38,12 @@ endef
 .PHONY: handoff handoff-views handoff-readback
 
 # The tile is finished before its views are written, so that its timing models
-# and LEF come from the final tile. The views are then held to release 1.3's: the tile's and the top's LEF
-# the same, the top's netlist and GDS changed (eco/narrow_reads/handoff_views.sh).
+# and LEF come from the final tile.
 .NOTPARALLEL: handoff
-handoff: tile-gds tile-views top-change
+handoff: tile-gds tile-views top-gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-readback
 	bash scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_TILE_VIEWS)
-	bash eco/narrow_reads/handoff_views.sh $(HANDOFF_DIR)
 
 handoff-views:
 	@for corner in ss tt ff; do \

@@ -1,7 +1,7 @@
 // Fabric side of the enable crossing: CTRL.ENABLE, the settle handshake and STATUS.
 // Every write that changes enable, and the fabric reset, leave a handshake pending. A four-phase
-// handshake is started whenever none is in progress, and the core acknowledges it only once it has
-// settled at the enable it sees. BUSY stays set until a handshake started after the last change has ended.
+// handshake is started only when the last one has returned to idle on both sides, and the core holds its
+// acknowledge until the request falls. BUSY stays set until a handshake started after the last change has ended.
 module mlsd_enable_fabric (
   input  logic hclk,
   input  logic hresetn,

@@ -68,7 +68,7 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[11]", "ahb_hwda
   "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave takes single transfers (HTRANS[1] alone tells an access), ignores HBURST and HPROT, and no register is wider than 11 bits (Salakot-MLSD Interface, AHB-Lite slave)"
 
-# read-data bits that no register and no bit of the ID value (0x4D4C0100) ever sets
+# read-data bits that no register and no bit of the ID value (0x4D4C0200) ever sets
 [[allow]]
 what = "constant_output"
 names = ["ahb_hrdata[11]", "ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]",
@@ -80,7 +80,7 @@ reason = "unused read-data bits read 0 (Salakot-MLSD Interface, register map)"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_enable_fabric.enable", "u_enable_fabric.req", "u_core_control.running", "u_enable_core.ack"]
-reason = "each level of the enable handshake passes a two-flop synchronizer into the other clock (Salakot-MLSD Specification, Clocks, resets and modes)"
+reason = "enable and RUNNING are levels, and the request and acknowledge form a four-phase handshake in which each holds its level until the other side has answered; each passes a two-flop synchronizer into the other clock (Salakot-MLSD Specification, Clocks, resets and modes)"
 
 # the core reset pin, asynchronous, synchronized before use; test mode bypasses the synchronizer
 [[crossing]]
@@ -96,3 +96,41 @@ scheme = "qualified"
 from = ["u_config_regs.tap", "u_config_regs.rel_shift", "u_config_regs.metric_shift", "u_config_regs.levels"]
 to = ["u_table_gen.tap", "u_table_gen.rel_shift", "u_table_gen.metric_shift", "u_table_gen.levels"]
 reason = "the configuration is held while CTRL.ENABLE is set, and the table generator captures it only at the start of a generation, which follows the synchronized enable"
+
+# mutants of the AHB-Lite read rules and of the enable handshake, each planted in the RTL; the bench must fail
+# on every one
+[[fault]]
+patch = "tests/cases/ahb_reads/accepted_doubleword_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_reads/accepted_misaligned_half.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_reads/accepted_narrow_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_reads/accepted_misaligned_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_reads/previous_release_id.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ahb_reads/shifted_lanes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/busy/ack_not_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/busy/reset_clears_handshake.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/busy/ack_before_enable.patch"
+fails = "bench"

@@ -11,7 +11,7 @@ package mlsd_tb_pkg;
   localparam logic [11:0] ADDR_LEVEL0 = 12'h010;
   localparam logic [11:0] ADDR_TAP = 12'h030;
   localparam logic [11:0] ADDR_SCALE = 12'h034;
-  localparam logic [31:0] ID_VALUE = 32'h4D4C_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C_0200;
 
   // Reset values
   localparam logic [7:0] LEVEL_RESET [8] = '{8'h90, 8'hB0, 8'hD0, 8'hF0, 8'h10, 8'h30, 8'h50, 8'h70};
@@ -69,6 +69,19 @@ package mlsd_tb_pkg;
 
   function automatic bit is_mapped(logic [11:0] addr);
     return addr == ADDR_CTRL || addr == ADDR_STATUS || addr == ADDR_ID || is_table_forming(addr);
+  endfunction
+
+  // A read of 8 bits may address any byte and one of 16 bits either halfword; everything else is a word at a
+  // word address
+  function automatic bit size_legal(bit write, logic [2:0] size, logic [11:0] addr);
+    if (size == HSIZE_WORD) return addr[1:0] == 2'b00;
+    if (write) return 1'b0;
+    if (size == HSIZE_HALF) return addr[0] == 1'b0;
+    return size == HSIZE_BYTE;
+  endfunction
+
+  function automatic logic [11:0] word_address(logic [11:0] addr);
+    return {addr[11:2], 2'b00};
   endfunction
 
   function automatic string reset_name(reset_kind_t kind);

@@ -25,6 +25,7 @@ module mlsd_top_tb;
   localparam int SHORT_STREAM = 9;
   localparam int POLL_LIMIT = 200;
   localparam int SETTLE_CYCLES = 20;
+  localparam int WATCH_READS_AFTER = 24;
 
   // Ports
   logic clk;
@@ -298,6 +299,12 @@ module mlsd_top_tb;
   longint running_due_ps;
   bit running_due_value;
   longint busy_due_ps;
+  bit busy_read_clear;
+  bit core_reset_since_change;
+  bit busy_watch;
+  bit busy_watch_fired;
+  int busy_watch_index;
+  string busy_watch_what;
 
   function automatic void clear_status_dues();
     running_due_ps = -1;
@@ -311,12 +318,13 @@ module mlsd_top_tb;
     shadow_metric_shift = METRIC_SHIFT_RESET;
     shadow_rel_shift = REL_SHIFT_RESET;
     busy_known_clear = 1'b0;
+    busy_read_clear = 1'b0;
     clear_status_dues();
   endfunction
 
   function automatic resp_expect_t predict_response(ahb_op_t op);
     if (!op.select || !op.trans[1]) return RESP_OKAY;
-    if (op.size != HSIZE_WORD || !is_mapped(op.addr)) return RESP_ERROR;
+    if (!size_legal(op.write, op.size, op.addr) || !is_mapped(word_address(op.addr))) return RESP_ERROR;
     if (op.write && (op.addr == ADDR_STATUS || op.addr == ADDR_ID)) return RESP_ERROR;
     if (op.write && is_table_forming(op.addr)) begin
       if (shadow_enable) return RESP_ERROR;
@@ -337,6 +345,8 @@ module mlsd_top_tb;
     if (op.addr == ADDR_CTRL) begin
       if (op.wdata[0] != shadow_enable) begin
         busy_known_clear = 1'b0;
+        busy_read_clear = 1'b0;
+        core_reset_since_change = 1'b0;
         clear_status_dues();
       end
       shadow_enable = op.wdata[0];
@@ -357,6 +367,14 @@ module mlsd_top_tb;
       if (data[31:2] != 0) fail($sformatf("STATUS reads %h, unused bits set", data));
       status_busy = data[0];
       status_running = data[1];
+
+      // Once BUSY has read 0 it stays 0 until ENABLE changes or the fabric is reset, and it reads 0 only with the
+      // core settled at ENABLE. A core reset after the settle may take RUNNING down with ENABLE set.
+      if (data[0] && busy_read_clear)
+        fail("BUSY reads 1 again with no change of ENABLE and no fabric reset since it read 0");
+      if (!data[0] && data[1] != shadow_enable && !(shadow_enable && core_reset_since_change))
+        fail($sformatf("BUSY reads 0 with ENABLE %b and RUNNING %b", shadow_enable, data[1]));
+      if (!data[0]) busy_read_clear = 1'b1;
       if (!data[0]) busy_known_clear = 1'b1;
       if (running_due_ps >= 0 && phase_ps >= running_due_ps && data[1] != running_due_value)
         fail($sformatf("RUNNING reads %b %0.1f ns after it was due", data[1],
@@ -401,7 +419,7 @@ module mlsd_top_tb;
     ahb_htrans = next_random(bus_random_state) % 3 == 0 ? HTRANS_NONSEQ : HTRANS_IDLE;
     ahb_haddr = 12'(next_random(bus_random_state) % 64);
     ahb_hwrite = next_random(bus_random_state) % 2 == 1;
-    ahb_hsize = HSIZE_WORD;
+    ahb_hsize = ahb_haddr[5:3];
     ahb_hburst = 3'b000;
     ahb_hprot = 4'b0011;
   endfunction
@@ -432,7 +450,26 @@ module mlsd_top_tb;
       fail($sformatf("%s of %h (size %0d) gives OKAY, expected ERROR", op.write ? "write" : "read", op.addr, op.size));
     if (op.select && op.trans[1] && !response) begin
       if (op.write) apply_write(op);
-      else check_read(op.addr, data, now_ps() - HCLK_PERIOD_PS / 2);
+      else check_read(word_address(op.addr), data, now_ps() - HCLK_PERIOD_PS / 2);
+    end
+
+    // The first STATUS read with BUSY clear turns the next transfer not yet driven into a LEVEL 0 write
+    if (busy_watch && !busy_watch_fired && !op.write && word_address(op.addr) == ADDR_STATUS && !response && !data[0]
+        && bus_next < bus_ops.size() && bus_reset_length[bus_next] == 0) begin
+      busy_watch_fired = 1'b1;
+      busy_watch_index = bus_next;
+      bus_ops[bus_next].write = 1'b1;
+      bus_ops[bus_next].addr = ADDR_LEVEL0;
+      bus_ops[bus_next].size = HSIZE_WORD;
+      bus_ops[bus_next].wdata = {24'b0, shadow_level[0] ^ 8'h5A};
+      bus_ops[bus_next].expect_resp = shadow_enable ? RESP_ERROR : RESP_OKAY;
+      trace($sformatf("%s: BUSY read 0, LEVEL 0 write at transfer %0d", busy_watch_what, bus_next));
+      while (bus_ops.size() > bus_next + 1 + WATCH_READS_AFTER) begin
+        void'(bus_ops.pop_back());
+        void'(bus_results.pop_back());
+        void'(bus_reset_length.pop_back());
+        void'(bus_done_edge.pop_back());
+      end
     end
   endfunction
 
@@ -818,6 +855,7 @@ module mlsd_top_tb;
     end
     rst_n = 1'b0;
     core_reset_cycle = cycle;
+    core_reset_since_change = 1'b1;
     clear_status_dues();
     if (sb_open) begin
       sb_cut_ok = 1'b1;
@@ -1353,10 +1391,10 @@ module mlsd_top_tb;
       op_write(unmapped[i], 32'hFFFF_FFFF, RESP_ERROR);
     end
     foreach (sizes[i]) begin
-      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_CTRL, sizes[i], 0, RESP_ERROR, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_CTRL, sizes[i], 0, RESP_PREDICT, 0);
       op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_CTRL, sizes[i], 1, RESP_ERROR, 0);
       op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_LEVEL0 + 12'h8, sizes[i], 32'h5A, RESP_ERROR, 0);
-      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS, sizes[i], 0, RESP_ERROR, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS, sizes[i], 0, RESP_PREDICT, 0);
     end
     op_write(ADDR_STATUS, 32'hFFFF_FFFF, RESP_ERROR);
     op_write(ADDR_ID, 32'h0, RESP_ERROR);
@@ -1512,11 +1550,301 @@ module mlsd_top_tb;
     run_case(load_case("directed_r11"), 100, 1'b0, 1'b1);
   endtask
 
+  // STATUS.BUSY around changes of ENABLE that meet an open handshake and around resets
+
+  // Queues STATUS reads on every hclk cycle and arms the LEVEL 0 write on the first read with BUSY clear
+  task automatic watch_status(int reads, string what);
+    for (int i = 0; i < reads; i++) op_read(ADDR_STATUS, RESP_OKAY);
+    busy_watch_fired = 1'b0;
+    busy_watch_what = what;
+    busy_watch = 1'b1;
+  endtask
+
+  // The write must have been issued, and a read-back shows whether it took effect
+  task automatic watch_end();
+    string what;
+    busy_watch = 1'b0;
+    what = busy_watch_what;
+    if (!busy_watch_fired) begin
+      fail($sformatf("%s: BUSY never read 0 in %0d reads", what, bus_ops.size()));
+      return;
+    end
+    op_clear();
+    op_read(ADDR_LEVEL0);
+    op_read(ADDR_CTRL);
+    ahb_go();
+  endtask
+
+  // Core reset low at exactly four clk edges, from edge number first on. With after_settle clear the reset
+  // comes before the core can have settled, so BUSY must not clear before RUNNING shows ENABLE.
+  task automatic core_reset_at(longint first, bit after_settle);
+    wait (now_ps() >= clk_edge_time(first - 1) + clk_period_ps * 3 / 10);
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    core_reset_since_change = after_settle;
+    clear_status_dues();
+    wait (now_ps() >= clk_edge_time(first + CORE_RESET_MIN - 1) + clk_period_ps * 3 / 10);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    trace($sformatf("rst_n low at clk edges %0d to %0d", first, first + CORE_RESET_MIN - 1));
+  endtask
+
+  task automatic back_to_idle(string what);
+    if (shadow_enable) begin
+      op_clear();
+      op_write(ADDR_CTRL, 0, RESP_OKAY);
+      watch_status(160, {what, ", disable"});
+      ahb_go();
+      watch_end();
+    end
+    wait_status(1'b1, 1'b0, what);
+    repeat (random_range(0, 7)) @(negedge hclk);
+  endtask
+
+  // +sweep=A (B, C or D) runs one part alone
+  function automatic bit in_part(string part);
+    if (!(sweep_name inside {"A", "B", "C", "D"})) return 1'b1;
+    return sweep_name == part;
+  endfunction
+
+  // Runs from any state with no stream and no reset under way
+  task automatic test_busy();
+    int rounds;
+    int pairs;
+    int spacing;
+    int edge_offset;
+    longint h_edge;
+    longint release_ps;
+    back_to_idle("before the STATUS.BUSY cases");
+
+    // A: ENABLE set and cleared on consecutive transfers right after a fabric reset, the core idle
+    for (int k = 0; k < 4 && in_part("A"); k++) begin
+      op_clear();
+      op_reset(FABRIC_RESET_MIN + k % 2);
+      op_idle(k / 2);
+      op_read(ADDR_STATUS, RESP_OKAY);
+      op_write(ADDR_CTRL, 1, RESP_OKAY);
+      op_write(ADDR_CTRL, 0, RESP_OKAY);
+      watch_status(120, $sformatf("fabric reset of %0d, %0d idle, then 1-0", FABRIC_RESET_MIN + k % 2, k / 2));
+      ahb_go();
+      if (!bus_results[1 + k / 2].rdata[0]) fail("STATUS right after the fabric reset shows BUSY clear");
+      watch_end();
+      back_to_idle("case A");
+      rounds++;
+    end
+
+    // B: ENABLE cleared about when the core reaches RUN
+    for (spacing = 27; spacing <= 30 && in_part("B"); spacing++) begin
+      for (int k = 0; k < 2; k++) begin
+        op_clear();
+        op_write(ADDR_CTRL, 1, RESP_OKAY);
+        for (int i = 1; i < spacing; i++) op_read(ADDR_STATUS, RESP_OKAY);
+        op_write(ADDR_CTRL, 0, RESP_OKAY);
+        watch_status(120, $sformatf("1, then 0 %0d cycles later", spacing));
+        ahb_go();
+        watch_end();
+        back_to_idle("case B");
+        rounds++;
+      end
+    end
+
+    // C: ENABLE cleared and set again on consecutive transfers while the core generates
+    for (int round = 0; round < 24 && in_part("C"); round++) begin
+      spacing = round < 12 ? 14 + round / 2 : 27 + (round - 12) / 3;
+      pairs = spacing < 20 ? 2 : 1;
+      op_clear();
+      op_write(ADDR_CTRL, 1, RESP_OKAY);
+      for (int i = 1; i < spacing; i++) op_read(ADDR_STATUS, RESP_OKAY);
+      for (int pair = 0; pair < pairs; pair++) begin
+        op_write(ADDR_CTRL, 0, RESP_OKAY);
+        op_write(ADDR_CTRL, 1, RESP_OKAY);
+      end
+      watch_status(160, $sformatf("1, then %0d 0-1 pairs %0d cycles later", pairs, spacing));
+      ahb_go();
+      watch_end();
+      back_to_idle("case C");
+      rounds++;
+    end
+
+    // D: a core reset of minimum length just after the core has settled at IDLE
+    for (edge_offset = 4; edge_offset <= 12 && in_part("D"); edge_offset++) begin
+      write_enable(1'b1, "enable before a disable and core reset");
+      wait_status(1'b1, 1'b1, "enable before a disable and core reset");
+      op_clear();
+      op_write(ADDR_CTRL, 0, RESP_OKAY);
+      watch_status(120, $sformatf("0, core reset from clk edge %0d after H", edge_offset));
+      fork
+        ahb_go();
+        begin
+          wait (bus_results[0].done);
+          h_edge = bus_done_edge[0];
+          core_reset_at(h_edge + edge_offset, 1'b1);
+        end
+      join
+      watch_end();
+      back_to_idle("case D, disable");
+      rounds++;
+    end
+
+    // D: a fabric reset with the core idle, then a core reset of minimum length
+    for (edge_offset = 1; edge_offset <= 9 && in_part("D"); edge_offset++) begin
+      op_clear();
+      op_reset(FABRIC_RESET_MIN);
+      watch_status(120, $sformatf("fabric reset, core reset from clk edge %0d after its end", edge_offset));
+      fork
+        ahb_go();
+        begin
+          @(fabric_reset_asserted);
+          wait (ahb_hresetn);
+          release_ps = hclk_edge_after(now_ps(), 1);
+          core_reset_at(clk_edges_at(release_ps) + edge_offset, 1'b1);
+        end
+      join
+      watch_end();
+      back_to_idle("case D, fabric reset");
+      rounds++;
+    end
+
+    // D: a core reset of minimum length while the core generates for a rise of ENABLE
+    for (edge_offset = 10; edge_offset <= 40 && in_part("D"); edge_offset += 6) begin
+      op_clear();
+      op_write(ADDR_CTRL, 1, RESP_OKAY);
+      watch_status(160, $sformatf("1, core reset from clk edge %0d after H", edge_offset));
+      fork
+        ahb_go();
+        begin
+          wait (bus_results[0].done);
+          h_edge = bus_done_edge[0];
+          core_reset_at(h_edge + edge_offset, 1'b0);
+        end
+      join
+      watch_end();
+      back_to_idle("case D, enable");
+      rounds++;
+    end
+
+    check_registers();
+    $display("busy: %0d rounds with STATUS read on every hclk cycle", rounds);
+  endtask
+
+  // Reads of 8 and 16 bits at every byte and halfword of every register, the sizes and alignments that stay
+  // faults, and narrow writes. Each fault is followed at once by a transfer that must be unharmed.
+  task automatic test_narrow();
+    logic [11:0] registers [13];
+    logic [11:0] unmapped [4];
+    logic [2:0] wide [5];
+    logic [11:0] base;
+    bit write;
+    logic [2:0] size;
+    logic [11:0] addr;
+    logic [31:0] data;
+    int id;
+    int handshake;
+    registers = '{ADDR_CTRL, ADDR_STATUS, ADDR_ID, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028,
+                  12'h02C, ADDR_TAP, ADDR_SCALE};
+    unmapped = '{12'h00C, 12'h038, 12'h100, 12'hFFC};
+    wide = '{HSIZE_DOUBLE, 3'b100, 3'b101, 3'b110, 3'b111};
+    power_up(20, 8);
+
+    // values with every register different, so that a wrong register or lane shows
+    op_clear();
+    for (int i = 0; i < 8; i++) op_write(ADDR_LEVEL0 + 12'(4 * i), 32'h0000_00A1 + 32'(9 * i), RESP_OKAY);
+    op_write(ADDR_TAP, 32'h0000_005C, RESP_OKAY);
+    op_write(ADDR_SCALE, 32'h0000_0605, RESP_OKAY);
+    ahb_go();
+
+    foreach (registers[r]) begin
+      base = registers[r];
+      op_clear();
+
+      // every legal narrow read
+      for (int offset = 0; offset < 4; offset++) begin
+        op_add(1'b1, HTRANS_NONSEQ, 1'b0, base + 12'(offset), HSIZE_BYTE, 0, RESP_OKAY, 0);
+      end
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, base, HSIZE_HALF, 0, RESP_OKAY, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, base + 12'h2, HSIZE_HALF, 0, RESP_OKAY, 0);
+
+      // misaligned halfwords and words, and reads wider than a word
+      for (int offset = 1; offset < 4; offset += 2) begin
+        op_add(1'b1, HTRANS_NONSEQ, 1'b0, base + 12'(offset), HSIZE_HALF, 0, RESP_ERROR, 0);
+        op_read(base, RESP_OKAY);
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        op_add(1'b1, HTRANS_NONSEQ, 1'b0, base + 12'(offset), HSIZE_WORD, 0, RESP_ERROR, 0);
+        op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_ID + 12'(offset), HSIZE_BYTE, 0, RESP_OKAY, 0);
+      end
+      foreach (wide[i]) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          op_add(1'b1, HTRANS_NONSEQ, 1'b0, base + 12'(offset), wide[i], 0, RESP_ERROR, 0);
+          op_add(1'b1, HTRANS_NONSEQ, 1'b0, base + 12'(offset), HSIZE_BYTE, 0, RESP_OKAY, 0);
+        end
+      end
+
+      // narrow and wide writes fail and change nothing
+      for (int offset = 0; offset < 4; offset++) begin
+        op_add(1'b1, HTRANS_NONSEQ, 1'b1, base + 12'(offset), HSIZE_BYTE, 32'hFFFF_FFFF, RESP_ERROR, 0);
+        op_read(base, RESP_OKAY);
+      end
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, base, HSIZE_HALF, 32'hFFFF_FFFF, RESP_ERROR, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, base + 12'h2, HSIZE_HALF, 32'hFFFF_FFFF, RESP_ERROR, 0);
+      foreach (wide[i]) op_add(1'b1, HTRANS_NONSEQ, 1'b1, base, wide[i], 32'hFFFF_FFFF, RESP_ERROR, 0);
+      op_read(base, RESP_OKAY);
+      ahb_go();
+    end
+
+    // unmapped words fail at every size
+    op_clear();
+    foreach (unmapped[u]) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        op_add(1'b1, HTRANS_NONSEQ, 1'b0, unmapped[u] + 12'(offset), HSIZE_BYTE, 0, RESP_ERROR, 0);
+        op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_CTRL + 12'(offset), HSIZE_BYTE, 0, RESP_OKAY, 0);
+      end
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, unmapped[u], HSIZE_HALF, 0, RESP_ERROR, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, unmapped[u] + 12'h2, HSIZE_HALF, 0, RESP_ERROR, 0);
+      op_read(unmapped[u], RESP_ERROR);
+    end
+    op_read(ADDR_ID, RESP_OKAY);
+    ahb_go();
+
+    // random transfers of every size, alignment and direction, checked against the register model; CTRL
+    // writes keep ENABLE clear
+    op_clear();
+    for (int i = 0; i < 600; i++) begin
+      write = next_random(test_random_state) % 4 == 0;
+      size = next_random(test_random_state) % 3 == 0 ? 3'(next_random(test_random_state) % 8)
+                                                     : 3'(next_random(test_random_state) % 3);
+      addr = 12'(next_random(test_random_state) % 64);
+      data = next_random(test_random_state);
+      if (addr[11:2] == 0) data[0] = 1'b0;
+      op_add(1'b1, HTRANS_NONSEQ, write, addr, size, data, RESP_PREDICT, 0);
+    end
+    ahb_go();
+
+    // narrow reads while decoding, beside table-forming writes that fail
+    id = load_case("directed_r1");
+    program_case(id, 1'b1);
+    enable_core(handshake);
+    start_stream(id, case_beats[id], 100, 1'b0);
+    op_clear();
+    for (int offset = 0; offset < 4; offset++) begin
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_STATUS + 12'(offset), HSIZE_BYTE, 0, RESP_OKAY, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_CTRL + 12'(offset), HSIZE_BYTE, 0, RESP_OKAY, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b1, ADDR_TAP + 12'(offset), HSIZE_BYTE, 32'h0000_007F, RESP_ERROR, 0);
+      op_add(1'b1, HTRANS_NONSEQ, 1'b0, ADDR_LEVEL0 + 12'(offset & 2), HSIZE_HALF, 0, RESP_OKAY, 0);
+    end
+    op_write(ADDR_TAP, 32'h0000_007F, RESP_ERROR);
+    op_read(ADDR_TAP, RESP_OKAY);
+    ahb_go();
+    finish_stream(case_name[id]);
+    disable_core(case_name[id]);
+  endtask
+
   // Watchdog, about twice the longest run's simulated time
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if (name == "reset_min") #(40us);
+    else if (name == "ahb") #(40us);
     else #(15us);
     fail("watchdog: the run did not finish");
     $finish;
@@ -1598,6 +1926,10 @@ module mlsd_top_tb;
       "reconfig": test_reconfig();
       "directed": test_directed();
       "idle_disable": test_idle_disable();
+      "ahb": begin
+        test_narrow();
+        test_busy();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
