@@ -16,6 +16,7 @@ module mlsd_top_tb;
   localparam int RESTART_ENTRY = 79;
   localparam int RUNNING_EDGES = 3;
   localparam int BUSY_EDGES = 8;
+  localparam int BUSY_EDGES_AFTER_CORE_RESET = 10;
 
   // Bench sizes
   localparam int HCLK_PERIOD_PS = 2500;
@@ -304,6 +305,7 @@ module mlsd_top_tb;
   bit busy_watch;
   bit busy_watch_fired;
   int busy_watch_index;
+  longint busy_watch_phase_ps;
   string busy_watch_what;
 
   function automatic void clear_status_dues();
@@ -458,6 +460,7 @@ module mlsd_top_tb;
         && bus_next < bus_ops.size() && bus_reset_length[bus_next] == 0) begin
       busy_watch_fired = 1'b1;
       busy_watch_index = bus_next;
+      busy_watch_phase_ps = now_ps() - HCLK_PERIOD_PS / 2;
       bus_ops[bus_next].write = 1'b1;
       bus_ops[bus_next].addr = ADDR_LEVEL0;
       bus_ops[bus_next].size = HSIZE_WORD;
@@ -1601,9 +1604,9 @@ module mlsd_top_tb;
     repeat (random_range(0, 7)) @(negedge hclk);
   endtask
 
-  // +sweep=A (B, C or D) runs one part alone
+  // +sweep=A (B to E) runs one part alone
   function automatic bit in_part(string part);
-    if (!(sweep_name inside {"A", "B", "C", "D"})) return 1'b1;
+    if (!(sweep_name inside {"A", "B", "C", "D", "E"})) return 1'b1;
     return sweep_name == part;
   endfunction
 
@@ -1615,6 +1618,7 @@ module mlsd_top_tb;
     int edge_offset;
     longint h_edge;
     longint release_ps;
+    int edges_after;
     back_to_idle("before the STATUS.BUSY cases");
 
     // A: ENABLE set and cleared on consecutive transfers right after a fabric reset, the core idle
@@ -1720,6 +1724,65 @@ module mlsd_top_tb;
       join
       watch_end();
       back_to_idle("case D, enable");
+      rounds++;
+    end
+
+    // E: ENABLE cleared during a core reset, the core in RUN before it; BUSY clears by a figure counted from
+    // edge R, the first clk edge at which rst_n is sampled high again
+    for (edge_offset = 0; edge_offset <= 12 && in_part("E"); edge_offset++) begin
+      write_enable(1'b1, "enable before a core reset");
+      wait_status(1'b1, 1'b1, "enable before a core reset");
+      @(negedge clk);
+      rst_n = 1'b0;
+      core_reset_cycle = cycle;
+      core_reset_since_change = 1'b1;
+      clear_status_dues();
+      op_clear();
+      op_idle(edge_offset % 4);
+      op_write(ADDR_CTRL, 0, RESP_OKAY);
+      watch_status(60, $sformatf("0 during a core reset, released %0d clk edges after the write", edge_offset));
+      fork
+        ahb_go();
+        begin
+          wait (bus_results[edge_offset % 4].done);
+          repeat (edge_offset + 1) @(posedge clk);
+          #(clk_period_ps * random_range(10, 80) / 100);
+          rst_n = 1'b1;
+          release_ps = clk_edge_time(clk_edges_at(now_ps()) + 1);
+        end
+      join
+      if (busy_watch_fired) begin
+        edges_after = int'((busy_watch_phase_ps - release_ps + HCLK_PERIOD_PS - 1) / HCLK_PERIOD_PS);
+        $display("busy: ENABLE cleared in a core reset, BUSY reads 0 at the %0d-th hclk edge after edge R", edges_after);
+        if (edges_after > BUSY_EDGES_AFTER_CORE_RESET)
+          fail($sformatf("BUSY reads 0 only at the %0d-th hclk edge after edge R", edges_after));
+      end
+      watch_end();
+      back_to_idle("case E, core reset");
+      rounds++;
+    end
+
+    // E: a fabric reset with the core idle; BUSY clears by the 8th hclk edge after the first with ahb_hresetn high
+    for (int k = 0; k < 6 && in_part("E"); k++) begin
+      op_clear();
+      op_reset(FABRIC_RESET_MIN + k % 3);
+      watch_status(30, "fabric reset with the core idle");
+      fork
+        ahb_go();
+        begin
+          @(fabric_reset_asserted);
+          wait (ahb_hresetn);
+          release_ps = hclk_edge_after(now_ps(), 1);
+        end
+      join
+      if (busy_watch_fired) begin
+        edges_after = int'((busy_watch_phase_ps - release_ps) / HCLK_PERIOD_PS);
+        $display("busy: fabric reset with the core idle, BUSY reads 0 at the %0d-th hclk edge after the first high", edges_after);
+        if (edges_after > BUSY_EDGES)
+          fail($sformatf("BUSY reads 0 only at the %0d-th hclk edge after the fabric reset", edges_after));
+      end
+      watch_end();
+      repeat (random_range(0, 7)) @(negedge hclk);
       rounds++;
     end
 
