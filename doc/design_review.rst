@@ -541,6 +541,62 @@ kit's M2 rules and the clock nets' rules. The faults found are below.
        so an XOR2 with bit 0's next value sets bit 0 in an ID read alone.
      - The bench's ID reads; the RTL comparison of the changed top.
 
+Enable handshake
+================
+
+The settle handshake behind STATUS.BUSY (Salakot-MLSD Specification, Clocks, resets and modes) was worked through
+cycle by cycle on the RTL of release 1.3.1, with STATUS read on every ``hclk`` cycle, both clocks at their
+nominal periods and each reset at its minimum length. The faults below are the failing cases. The fix, a
+four-phase acknowledgement that the core reset leaves alone, changes the reset of the crossing and is part of
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - A fabric reset of three edges with the core idle, then CTRL writes of 1 and 0 on the next two transfers.
+       STATUS reads BUSY = 1, 1, 1, 1, 1, 0, 1 from the first read after the writes, and a LEVEL write issued on
+       the 0 gets ERROR. The core's acknowledgement followed ``settled`` in every cycle, so it fell when enable
+       changed under an open request and rose again for the same request, and the fabric started its next
+       request in the gap and retired it on the stale pulse.
+     - Serious
+     - The acknowledgement holds until the request falls. The fabric already starts a request only when the
+       last one has returned to idle on both sides.
+     - The ``ahb`` run of the top's bench, cases A and B, and the planted fault ``ack_not_held``.
+   * - B2
+     - A write of 1, then 0 and 1 on consecutive transfers 29 cycles later (the core in GEN). BUSY reads 0 with
+       RUNNING = 0 about 24 ``hclk`` cycles before the core reaches RUN.
+     - Serious
+     - As B1.
+     - Case C of the ``ahb`` run, which requires RUNNING to equal ENABLE whenever BUSY reads 0.
+   * - B3
+     - A write of 0 with the core in RUN and a core reset of four edges from the 7th or 8th ``clk`` edge after
+       H, or a core reset just after a fabric reset with the core idle. BUSY reads 0 and then 1 again, and a
+       LEVEL write right after gets ERROR. The core reset cleared the acknowledgement and the request
+       synchronizer while the fabric kept its request, so the core answered a retired request a second time.
+     - Serious
+     - The request synchronizer, its extra flop and the acknowledgement take no core reset. After the reset the
+       acknowledgement waits two edges, until the enable synchronizer holds the fabric's value again, since the
+       control would otherwise settle at the reset value of enable.
+     - Case D of the ``ahb`` run, and the planted faults ``reset_clears_handshake`` and ``ack_before_enable``.
+   * - B4
+     - The interface gave one BUSY figure, 8 ``hclk`` edges after the settle, which holds only when no handshake
+       is open at the last change. With changes on consecutive transfers, or a change during a core reset, the
+       figure was not bounded from any event.
+     - Minor
+     - The interface gives 16 edges after the settle when a handshake is open at the last change, 10 edges after
+       edge R for ENABLE cleared during a core reset, and 8 edges after a fabric reset with the core idle, all
+       with both clocks at their nominal periods.
+     - Case E of the ``ahb`` run checks the last two; ``scripts/busy_figures.sh`` measures all of them (run
+       ``busy-figures-1``).
+
+
 Verification findings
 =====================
 
@@ -567,8 +623,8 @@ Verification findings
        open in the sign-off's pending list.
      - ``tb/mlsd_tile_tb.sv`` catches both at the tile's ports.
    * - V2
-     - In the mutant draw of the changed top (metal revision 1), one mutant of a tile's control survives the
-       whole bench: ``step_slot[i-1]`` inverted in the slot pipeline of the row-4 east tile, so that
+     - In the top's mutant draw, as before in that of the changed top of metal revision 1, one mutant of a
+       tile's control survives the whole bench: ``step_slot[i-1]`` inverted in the slot pipeline of the row-4 east tile, so that
        ``update_slot`` is the inverse of the slot that issued the step.
      - Minor
      - None possible: the mutant renames the two slots from the update stage on and changes no output. Every

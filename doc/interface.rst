@@ -34,7 +34,7 @@ Top-level ports
      - in
      - 1
      -
-     - Fabric clock, 2.5 ns
+     - Fabric clock, 2.5 ns, asynchronous to ``clk``
    * - ``ahb_hresetn``
      - in
      - 1
@@ -157,9 +157,7 @@ Misaligned word or halfword                             ERROR     none
 Unmapped word address                                   ERROR     none
 ======================================================  ========  ======================================
 
-IDLE and BUSY transfers, and cycles with ``ahb_hsel`` low, get OKAY and have no effect. Narrow reads and the ID
-value 0x4D4C_0101 are change 1 of release 1.3 (section Changes). Release 1.3 answered every transfer whose
-``ahb_hsize`` was not 010 with ERROR, and its ID read 0x4D4C_0100.
+IDLE and BUSY transfers, and cycles with ``ahb_hsel`` low, get OKAY and have no effect.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -183,8 +181,8 @@ value 0x4D4C_0101 are change 1 of release 1.3 (section Changes). Release 1.3 ans
    * - 0x008
      - ID
      - RO
-     - 0x4D4C_0101
-     - [31:8] 0x4D4C01, [7:0] metal revision of the base
+     - 0x4D4C_0200
+     - [31:8] 0x4D4C02, [7:0] metal revision of the base
    * - 0x010 + 4i
      - LEVEL i (i = 0 to 7)
      - RW, table-forming
@@ -201,9 +199,9 @@ value 0x4D4C_0101 are change 1 of release 1.3 (section Changes). Release 1.3 ans
      - 0x0000_0304
      - [2:0] METRIC_SHIFT, [10:8] REL_SHIFT
 
-ID[31:8] names the design and its base layers. ID[7:0] counts the metal-only revisions of those base layers: 0
-in release 1.3, 1 in release 1.3.1. A revision changes no base layer, so software can tell two macros of one base
-apart only by this byte.
+ID[31:8] names the design and its base layers, and ID[7:0] counts the metal-only revisions of those base layers.
+A revision changes no base layer, so software can tell two macros of one base apart only by this byte. The values
+of each release are listed in section Changes.
 
 Unused bits read 0 and are ignored on writes. The levels reset to -112, -80, -48, -16, 16, 48, 80 and 112, which
 read as 0x90, 0xB0, 0xD0, 0xF0, 0x10, 0x30, 0x50 and 0x70. The levels are expected in ascending order, but any
@@ -211,8 +209,12 @@ values give defined results.
 
 ENABLE starts and stops decoding. BUSY is set by every CTRL write that changes ENABLE and by the fabric reset. It
 clears only when a handshake with the core, begun after the last such event, completes, which means that the core
-has settled at the latest value of ENABLE (RUN for 1, IDLE for 0). RUNNING is the core's RUN state through a
-two-flop synchronizer on ``hclk``.
+has settled at the latest value of ENABLE (RUN for 1, IDLE for 0). Once BUSY reads 0 it stays 0 until the next
+such event. RUNNING is the core's RUN state through a two-flop synchronizer on ``hclk``.
+
+A STATUS read returns BUSY and RUNNING as they stand at the ``hclk`` edge that samples its address phase. The core
+is in RUN from the first ``clk`` edge whose beat it can accept to the edge after the first edge whose beat it
+drops, and it settles at 1 when RUN begins and at 0 when it leaves DRAIN.
 
 
 Decoding control
@@ -221,6 +223,11 @@ Decoding control
 The core control runs on ``clk`` in four states. It follows ENABLE through a two-flop synchronizer, and since one
 ``hclk`` cycle spans more than two ``clk`` cycles, it sees every change of ENABLE, even one that lasts a single
 ``hclk`` cycle.
+
+BUSY follows a four-phase handshake with the core. The fabric raises its request only when the last handshake has
+returned to idle on both sides. The core raises its acknowledgement once it has settled at the enable that it
+sees and holds it until the request falls, so each request is answered exactly once. A change of ENABLE while a
+handshake is open leaves it to complete and starts a new one after it.
 
 ======  ==============================================  ======================================================
 State   Work                                            Next state
@@ -260,11 +267,14 @@ Each reset can be applied alone, and both can overlap in any order.
    * - ``rst_n``
      - Low at 4 consecutive rising ``clk`` edges. The synchronizer can lose one sample at each end, and the
        output chain must then still be held in reset for the two cycles that a tile needs to drop ``out_valid``.
-     - Puts the core control in IDLE and resets the framer, the table generator, the drain counter, the core side
-       of the crossings and every tile's control. Every block in flight is lost, and a block whose output beats were
-       leaving can be cut at a beat boundary. The configuration registers, CTRL, STATUS.BUSY and the tiles'
-       tables, buffers and RE contents are untouched. With ENABLE set the core regenerates the table and
-       runs again by itself, and STATUS.RUNNING falls and rises again meanwhile.
+     - Puts the core control in IDLE and resets the framer, the table generator, the drain counter, the core's
+       enable synchronizer and every tile's control. Every block in flight is lost, and a block whose output beats
+       were leaving can be cut at a beat boundary. The configuration registers, CTRL, STATUS.BUSY and the tiles'
+       tables, buffers and RE contents are untouched. So are the handshake's request synchronizer and the core's
+       acknowledgement, since the fabric keeps its request through the reset. A request open at the reset is
+       answered once, after the reset and two more edges for the enable synchronizer, when the core has settled.
+       With ENABLE set the core regenerates the table and runs again by itself, and STATUS.RUNNING falls and
+       rises again meanwhile.
    * - ``ahb_hresetn``
      - Low at 3 consecutive rising ``hclk`` edges. The core needs up to 5 ``clk`` cycles (4.5 ns) to see the
        cleared handshake request and drop its acknowledgement, so the handshake is idle on both sides when the
@@ -272,11 +282,13 @@ Each reset can be applied alone, and both can overlap in any order.
      - Resets the AHB-Lite slave and every register to its reset value, clears ENABLE, which the core follows,
        and sets BUSY. The core sees enable low, so it stops and drains as on a fall of enable, and a generation in
        progress is abandoned. The core's state otherwise and the tiles' tables are untouched. BUSY
-       clears once the core has settled in IDLE.
+       clears once the core has settled in IDLE. With the core idle and no core reset, BUSY reads 0 at most 8
+       ``hclk`` edges after the first edge with ``ahb_hresetn`` high.
 
-The cycle figures below count rising edges of the named clock. Edge 0 of ``rst_n`` is the first ``clk`` edge at
-which it is sampled low, and edge R the first at which it is sampled high again. H is the ``hclk`` edge that ends
-the data phase of a CTRL write, or the first ``hclk`` edge at which ``ahb_hresetn`` is sampled low.
+The cycle figures below count rising edges of the named clock, and those in ``hclk`` edges hold with both clocks
+at their nominal periods. Edge 0 of ``rst_n`` is the first ``clk`` edge at which it is sampled low, and edge R the
+first at which it is sampled high again. H is the ``hclk`` edge that ends the data phase of a CTRL write, or the
+first ``hclk`` edge at which ``ahb_hresetn`` is sampled low.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +304,10 @@ the data phase of a CTRL write, or the first ``hclk`` edge at which ``ahb_hreset
    * - ``rst_n`` rises, ENABLE set
      - The control acts again from edge R + 2. The first accepted beat (beat 0) is the first one sampled at or
        after edge R + 79.
+   * - ENABLE changes
+     - The control acts on the change at the third ``clk`` edge after H (the fourth when the synchronizer
+       resolves late). A drain with nothing in flight ends at the next edge, and RUN begins 74 edges after the
+       core leaves DRAIN with enable high.
    * - ENABLE rises, core in IDLE
      - The first accepted beat is the first one sampled at or after the 78th ``clk`` edge after H, or the 79th
        when the synchronizer resolves late.
@@ -306,8 +322,9 @@ the data phase of a CTRL write, or the first ``hclk`` edge at which ``ahb_hreset
    * - STATUS.RUNNING
      - Shows a change of the core's RUN state at most 3 ``hclk`` edges after it.
    * - STATUS.BUSY
-     - Reads 0 at most 8 ``hclk`` edges after the core has settled, once the handshake has returned to idle on
-       both sides.
+     - Reads 0 at most 8 ``hclk`` edges after the core has settled when no handshake is open at the last change
+       of ENABLE. When one is, as after changes on consecutive transfers or a change soon after a fabric reset,
+       it reads 0 at most 16 ``hclk`` edges after the core has settled.
 
 
 Where requests meet
@@ -329,7 +346,16 @@ Where requests meet
        leaves reset. A table-forming write with ENABLE and BUSY clear gets OKAY and is used at the next
        generation.
    * - CTRL write that changes ENABLE during a core reset
-     - BUSY is set and clears only after the core has left reset and settled at the new value.
+     - BUSY is set and clears only after the core has left reset and settled at the new value. With ENABLE
+       clear and no earlier handshake open, it reads 0 at most 10 ``hclk`` edges after edge R. With ENABLE set
+       the core settles when RUN begins and the STATUS.BUSY figure applies.
+   * - Core reset while the core acknowledges a handshake
+     - The acknowledgement is held through the reset, the handshake completes once, and BUSY, once it has read
+       0, stays 0.
+   * - CTRL writes that change ENABLE while a handshake is open, such as 0-1-0 or 1-0-1 on consecutive
+       transfers
+     - The open handshake completes and a new one follows. BUSY stays set until the core has settled at the last
+       value, and a table-forming write issued on the first read of BUSY = 0 gets OKAY.
    * - ``rst_n`` and ``ahb_hresetn`` overlapping
      - Order free. The registers are at their reset values, ENABLE is clear, the core is in IDLE with the blocks
        in flight lost, and BUSY stays set until both resets have ended and the core has answered the handshake.
@@ -474,14 +500,15 @@ in reset. A beat or table write at the tile's pins in the first cycle with ``rst
 Changes
 =======
 
-Changes to the interface after release 1.3 are numbered. Each keeps the base layers of release 1.3 and is made
-in metal, so the macro's outline, pins and abstract stay as they were; its timing models change on the paths
-that a change reroutes.
+Changes to the interface after release 1.3 are numbered.
 
 ====  =============  ======================================================================================
 No.   Release        Change
 ====  =============  ======================================================================================
 1     1.3.1          Reads of 8 bits at any byte and of 16 bits at an even address are OKAY and return the
-                     whole register (they were ERROR). ID reads 0x4D4C_0101 (was 0x4D4C_0100), its low byte
-                     the metal revision. Writes, word reads and every other fault are unchanged.
+                     whole register (they were ERROR). Made in metal on release 1.3's base, so ID reads
+                     0x4D4C_0101 (was 0x4D4C_0100), its low byte the metal revision. Writes, word reads and
+                     every other fault are unchanged.
+2     1.4            A new base with change 1 in it, so ID reads 0x4D4C_0200. The outline and pins are
+                     those of release 1.3.
 ====  =============  ======================================================================================

@@ -354,6 +354,8 @@ clk    clk     0.903 ns (1.107 GHz)                   10 ns
 hclk   hclk    2.5 ns (400 MHz), asynchronous to clk  10 ns
 =====  ======  =====================================  ==========
 
+The figures of the Salakot-MLSD Interface that count ``hclk`` edges hold with both clocks at these periods.
+
 ``clk`` enters at the south edge. Its sinks are the south input register and the core logic of the south band,
 the eight spine stages, the north output register and the sixteen tile ``clk`` pins. Port budgets count from the
 mean clock arrival at the registers, so the insertion delay cancels, but every register on a port path must be
@@ -399,11 +401,17 @@ The clocks meet only at these crossings, all in the south band:
 - the configuration values, which the core captures at the start of generation, qualified by its synchronized
   enable.
 
+The request and the acknowledgement form a four-phase handshake, in which each side holds its level until the
+other has answered, so each passes its synchronizer as a level. The fabric keeps its request through a core
+reset, so the core reset leaves the request's synchronizer, its extra flop and the acknowledgement running.
+After the reset the acknowledgement waits two edges, until the enable synchronizer holds the fabric's value again.
+
 Every path between the clocks is bounded to one core period with ``set_max_delay -ignore_clock_latency`` and has no
 hold check. The configuration values cannot change while enable is set or a handshake is open, and they have been
 stable for at least one hclk cycle and two clk cycles when the core captures them, so that bound is conservative.
 
-Both resets are active low and synchronous, and data flip-flops have no reset. ``rst_n`` may come from another
+Both resets are active low and synchronous. Data flip-flops have no reset, nor do the handshake's request
+synchronizer, its extra flop and the acknowledgement, which the fabric reset clears through the request. ``rst_n`` may come from another
 domain, so it passes a two-flop synchronizer at the south end and is then pipelined up the spine beside the
 broadcast, one stage per row, and registered again inside each tile. ``ahb_hresetn`` is deasserted synchronously to
 ``hclk`` and resets the AHB-Lite slave and the configuration registers directly. In ``test_mode`` the core reset
@@ -700,61 +708,15 @@ Metal revisions
 A metal revision changes the function of a released macro on the layers from V1 up, with the spare cells, and
 keeps every base layer of that release (section Base layers). ID[7:0] counts the revisions of one base
 (Salakot-MLSD Interface, register map). The base is rebuilt by the release's own flows from its own sources and
-must equal the release's final DEF of each level byte for byte before a revision is made on it
-(``eco/narrow_reads/base.sha256``). The frozen RTL and scripts stay as they are, and the revision's RTL and bench
-changes are patches that the build applies to a copy.
+must equal the release's final DEF of each level byte for byte before a revision is made on it. The frozen RTL
+and scripts stay as they are, and the revision's RTL and bench changes are patches that the build applies to a
+copy.
 
-Revision 1: narrow reads
-------------------------
-
-Release 1.3.1 is revision 1 of release 1.3's base. It answers AHB reads of 8 bits at any byte and of 16 bits at
-an even address with OKAY and the whole register, and its ID reads 0x4D4C_0101 (Salakot-MLSD Interface, change 1).
-
-The base slave decodes the register from ``ahb_haddr[11:0]``, with the low two bits included, and accepts only
-``ahb_hsize`` = 010. The revision leaves that decode alone and shows it a legal narrow read as a word read at the
-word's address. The read is legal and narrow when it is a read, ``ahb_hsize[2:1]`` is 00, and not both
-``ahb_hsize[0]`` and ``ahb_haddr[0]`` are set:
-
-    not_narrow = NAND2(AOI21(hsize[0], haddr[0], hsize[2]), NOR2(hsize[1], hwrite))
-
-Then the decode's loads of ``ahb_haddr[1:0]`` and ``ahb_hsize[1:0]`` move to the same bits gated by it:
-
-    haddr[0]' = haddr[0] & not_narrow      haddr[1]' = NOR2(!haddr[1], !not_narrow)
-    hsize[0]' = hsize[0] & not_narrow      hsize[1]' = XNOR2(hsize[1], not_narrow)
-
-A narrow read has ``ahb_hsize[1]`` clear, so the XNOR2 sets it exactly then. ``ahb_hsize[2]`` is already 0 in a
-narrow read and keeps its loads. Writes, word reads and every other fault reach the decode unchanged, so they
-behave as in release 1.3. Synthesis merged the read-data registers of the ID's set bits into one, whose next
-value is ``read_ok & select_id``. No other register is selected in an ID read, so an XOR2 of that value with
-bit 0's next value gives bit 0 the ID's new revision bit.
-
-All ten gates come from group ``south2``, the group nearest the slave, which keeps nine of its 19 cells:
-
-==========================  =========================  ===========================================
-Spare                       Function                   Nearest and farthest cell that it joins
-==========================  =========================  ===========================================
-``spare_south2_aoi210``     first term of not_narrow   18.3 um (``ahb_haddr[0]``'s input buffer),
-                                                       26.4 um
-``spare_south2_nor20``      second term                23.6 um, 26.5 um
-``spare_south2_nand20``     not_narrow                 spares only
-``spare_south2_and20``      ``haddr[0]'``              14.0 um, 17.1 um
-``spare_south2_inv1``       ``ahb_haddr[1]`` inverted  16.1 um
-``spare_south2_inv0``       not_narrow inverted        spares only
-``spare_south2_nor21``      ``haddr[1]'``              13.4 um, 13.7 um
-``spare_south2_ao221``      ``hsize[0]'`` (A1 & A2)    24.7 um, 25.4 um
-``spare_south2_xnor20``     ``hsize[1]'``              19.9 um, 26.0 um
-``spare_south2_xor20``      ID bit 0                   15.3 um, 28.2 um
-==========================  =========================  ===========================================
-
-The distances are Manhattan, between cell centres (run ``metal-rev1-1``). The first choice for ``haddr[1]'``
-was the group's other AO22. Its B2 input lies 54 nm from both A2 and B1 on one M2 track, and their kept V1 vias
-would put two nets' line ends 17 nm apart where the layer asks 31. The group's second NAND2 with an inverter
-came next, but no route out of its pins kept the corner spacing, since the base via of its B input lies under
-the end of a held M3 wire. The second AND is therefore a NOR2 of the inverted address bit and the inverted
-not_narrow. The unused NAND2 stays on the tie net, and the change list moves its B pin's via higher on the pin's
-M1 strip, which the base's via did not leave, so that the rerouted tie net can reach it.
-The change list (``eco/narrow_reads/changes.txt``) names every pin that moves, and the top's ``top-change``
-stage makes it on the routed base.
+Release 1.3.1 is revision 1 of release 1.3's base, which added narrow AHB-Lite reads with ten gates of spare
+group ``south2`` (Salakot-MLSD Interface, change 1). Its change list, patches, change stage and sign-off
+configuration (``eco/narrow_reads``, ``eco/metal``, ``flow/mlsd_top/change.mk``,
+``signoff/mlsd_top_narrow_reads.toml``) build it at commit 28459c7 and are outside the build of later commits.
+Release 1.4 carries the narrow reads in its RTL and is a new base with no revision.
 
 
 Budgets
