@@ -287,33 +287,30 @@ Level          Groups  Names
 A change may touch V1 and every metal and via above it. Every layer up to and including M1 is a base layer. A
 change inside the tile changes the hardened tile, and so all sixteen copies.
 
-Metal revision 1 (release 1.3.1)
-================================
+Release 1.4
+===========
 
-Release 1.3.1 is the first metal revision of release 1.3's base layers (Salakot-MLSD Specification, Metal
-revisions). It changes the AHB-Lite slave, and nothing else, with ten spare cells of group ``south2``.
+Release 1.4 is a new layout of the macro from RTL that carries release 1.3.1's narrow reads and a repaired
+enable handshake. Its outline and pins are release 1.3's (Salakot-MLSD Interface, Changes).
 
 For software:
 
-- ID reads 0x4D4C_0101. ID[31:8] (0x4D4C01) names the design and its base, and ID[7:0] counts metal revisions
-  of that base, 0 in release 1.3 and 1 in release 1.3.1. Boot code should compare ID[31:8] only and take
-  ID[7:0] as the revision.
+- ID reads 0x4D4C_0200. ID[31:16] (0x4D4C) names the design, ID[15:8] its base layers (1 up to release
+  1.3.1, 2 in release 1.4), and ID[7:0] the metal revision of that base (1 in release 1.3.1, 0 otherwise). Boot
+  code that serves every release compares ID[31:16] and takes ID[15:0] as the version.
 - Reads of 8 bits at any byte and of 16 bits at an even address are OKAY and return the whole register, so each
   byte arrives on its usual lane (a byte read of 0x009 finds ID[15:8] in ``ahb_hrdata[15:8]``). Release 1.3
-  answers them with ERROR. Code that must run on both releases can read ID with a word read first.
-- Writes must still be words at word addresses. A byte or halfword write gets ERROR and has no effect.
+  answers them with ERROR, so code that must run on it reads ID with a word read first. Writes must be words at
+  word addresses; a byte or halfword write gets ERROR and has no effect.
+- Once STATUS.BUSY reads 0 it stays 0 until the next CTRL write that changes ENABLE or the next fabric reset, and
+  it reads 0 only with the core settled, so a table-forming write issued right after that read is accepted. The
+  figures for BUSY after changes of ENABLE on consecutive transfers and after resets are in the Salakot-MLSD
+  Interface, section Resets.
 
-For the chip:
+For the chip, release 1.4 is a new layout, so every mask differs from release 1.3.1's. Its outline and pins are
+those of release 1.3, placed by the same scripts, and its views are written and read back by ``make handoff`` as
+for every release.
 
-- Every base layer, M1 and V0 included, is that of release 1.3, so a die of release 1.3 becomes release 1.3.1
-  with new masks from V1 up. The layers that differ, and by how much, are in runs ``metal-rev1-1`` and
-  ``clean-signoff-8``.
-- The outline, pins and blockages are unchanged: the LEF holds release 1.3's macro, pins and rectangles, with
-  the supply pins ``VDD`` and ``VSS`` written first instead of last (run ``handoff-5``). Every view of the tile
-  is release 1.3's, and so are the macro's SDC files. The macro's GDS, netlist and SPEF change with the
-  change's wiring, and its Liberty models in the arcs of the AHB-Lite inputs (up to 297 ps at SS on
-  ``ahb_hwrite``, within the 1.2 ns input budget), in the ``hclk`` insertion (0.1 to 0.2 ps), in the area
-  figure (0.27 um2) and in the order of the supply pins.
 
 Hand-off views
 ==============
