@@ -3,9 +3,10 @@ Salakot-MLSD Integration
 ========================
 
 ``mlsd_top`` is an ASAP7 hard macro of 247.644 x 661.23 um that detects one quarter of a 53.125 GBd PAM8 lane.
-These notes describe release 1.2 (commit cd25c13), and their figures were measured on its build from an empty
-build folder (runs ``clean-signoff-5`` and ``handoff-3``) unless another run is named. Release 1.1 (commit
-96ce457) has the same outline, pins and straps. Release 1.0 (commit bf98a08) is 269.68 x 728.73 um, with its pins and straps at the positions that its own notes give.
+These notes describe the release 1.4 candidate, and their figures were measured on its build from an empty folder (runs
+``clean-signoff-9`` and ``handoff-6``) unless another run is named. Releases 1.1 to 1.3.1 have the same outline,
+pins and straps, and release 1.4's abstract is release 1.3's byte for byte. Release 1.0 (commit bf98a08) is
+269.68 x 728.73 um, with its pins and straps at the positions that its own notes give.
 Its south edge abuts the lane equalizer, and the samples, AHB-Lite, the clocks, the resets and the test pins enter
 there. The soft bits leave at the north edge for the FEC decoder. Inside, sixteen copies of the hardened tile
 ``mlsd_tile`` sit in two columns beside a central spine. Ports, registers and cycle figures are defined in the
@@ -84,24 +85,24 @@ Fabric        ``hclk``  2.5 ns (400 MHz), asynchronous to ``clk``    10 ns
 ``clk`` is the lane's symbol clock divided by 48. The macro builds its own clock trees from the two pins. The
 port budgets below count from the mean clock arrival at the macro's registers rather than from the pin, so the
 chip's tree must deliver ``clk`` to the pin earlier by the macro's insertion delay. The macro's netlist and SPEF
-give it at each corner, and so do the clock tree paths of its Liberty models (run ``handoff-3``), from the pin
+give it at each corner, and so do the clock tree paths of its Liberty models (run ``handoff-6``), from the pin
 to the earliest and the latest register, the registers inside the tiles included, without on-chip variation:
 
 ==========  ======  ===================  ===================  ===================
 Pin         Level   SS (ps)              TT (ps)              FF (ps)
 ==========  ======  ===================  ===================  ===================
-``clk``     macro   599.7 to 689.5       477.7 to 541.0       404.7 to 455.9
-``hclk``    macro   56.8 to 67.3         42.9 to 51.3         34.9 to 42.1
-``clk``     tile    243.7 to 312.2       190.2 to 234.6       157.1 to 190.8
+``clk``     macro   625.7 to 725.6       489.2 to 563.0       410.8 to 469.4
+``hclk``    macro   79.8 to 96.9         60.2 to 74.4         49.1 to 61.9
+``clk``     tile    264.6 to 322.9       197.3 to 240.2       158.9 to 193.0
 ==========  ======  ===================  ===================  ===================
 
 The figures are for a rising edge at the pin. The tile's row is its own insertion from its ``clk`` pin, which
 the lane integration times against with the tile's SS and FF models; inside the macro the top's clock trunk
 reaches the tiles' pins first (in release 1.1 at SS 673 to 705 ps after the macro's ``clk`` pin with on-chip
-variation, run ``signoff-top-4``; not measured again for release 1.2). Release 1.2's tile gates its table and
-commit gates under parent gates, which adds about 50 ps to the tile's insertion; release 1.1 gave the macro 538.6
-to 648.1 ps and the tile 193.5 to 260.4 ps at SS (run ``handoff-2``), and release 1.0's tree builder gave the
-macro 737.9 to 894.6 ps (run ``handoff-1``).
+variation, run ``signoff-top-4``; not measured again since). Since release 1.2 the tile gates its table and
+commit gates under parent gates, which adds about 50 ps to the tile's insertion; release 1.3 gave the macro 621.96
+to 723.25 ps at SS (run ``handoff-4``), release 1.1 538.6 to 648.1 ps and the tile 193.5 to 260.4 ps (run
+``handoff-2``), and release 1.0's tree builder gave the macro 737.9 to 894.6 ps (run ``handoff-1``).
 
 Both resets are active low and synchronous, and each can be applied alone. ``rst_n`` may come from any domain,
 because it is synchronized inside. ``ahb_hresetn`` must be deasserted synchronously to ``hclk``, as AHB requires.
@@ -351,9 +352,11 @@ Open items
 ==========
 
 The macro is not signed off. The tile passes every sign-off check. At the macro, every check passes but one item
-of LVS: the sign-off command reports the n-wells inside the sixteen tiles (2,096 in releases 1.2 and 1.1, 2,304
-in release 1.0) as untapped, although each holds taps and the tile's own run finds them tapped. The project's pending
-list carries it as a fault of the command, and the project's own well check, which finds every well of the
-macro's GDS tapped, stands in for it. The views of each release were written from builds that began with an
-empty build folder: release 1.2 in runs ``clean-signoff-5`` and ``handoff-3``, release 1.1 in ``clean-signoff-3``
-and ``handoff-2``, release 1.0 in ``clean-signoff-1`` and ``handoff-1``.
+of LVS: the sign-off command reports the n-wells inside the sixteen tiles (2,096 since release 1.1, 2,304 in
+release 1.0) as untapped, although each holds taps and the tile's own run finds them tapped. The project's
+pending list carries it as a fault of the command, and the project's own well check, which finds every well of
+the macro's GDS tapped, stands in for it. The views of each release were written from builds that began with an
+empty build folder: release 1.4 in runs ``clean-signoff-9`` and ``handoff-6``, release 1.3.1 in
+``clean-signoff-8`` and ``handoff-5``, release 1.3 in ``clean-signoff-7`` and ``handoff-4``, release 1.2 in
+``clean-signoff-5`` and ``handoff-3``, release 1.1 in ``clean-signoff-3`` and ``handoff-2``, release 1.0 in
+``clean-signoff-1`` and ``handoff-1``.

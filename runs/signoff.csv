@@ -20,7 +20,7 @@ mlsd_top,bench_symbols_per_cycle,12
 mlsd_top,cell_area_um2,1844.53
 mlsd_top,core_area_um2,161791
 mlsd_top,die_area_um2,163750
-mlsd_top,excepted_endpoints,390
+mlsd_top,excepted_endpoints,384
 mlsd_top,exceptions,16
 mlsd_top,hold_slack_ns,0.017816
 mlsd_top,max_delays_ns,10.903
@@ -30,7 +30,7 @@ mlsd_top,setup_slack_ns,0.094619
 mlsd_top,sustained_gbd,13.289
 mlsd_top,synth_cells,9445
 mlsd_top,timed_endpoints,15547
-mlsd_top,wire_length_um,313431
+mlsd_top,wire_length_um,322920
 mlsd_top_narrow_reads,bench_steady_from_ns,377.906
 mlsd_top_narrow_reads,bench_steady_to_ns,484.46
 mlsd_top_narrow_reads,bench_symbols_per_cycle,12

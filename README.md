@@ -8,7 +8,7 @@ and reassembles the output in order. Each tile decodes two blocks interleaved wi
 survivor-select loop and a register exchange for the soft output. Configuration sits behind a 32-bit AHB-Lite
 port on a 400 MHz fabric clock. There are no memories.
 
-<img src="runs/images/release-1-3-top-layout.png" width="160" alt="mlsd_top of release 1.3, routed: sixteen tiles beside the spine">
+<img src="runs/images/release-1-4-top-layout.png" width="160" alt="mlsd_top of the release 1.4 candidate, routed, M4 to M9: sixteen tiles beside the spine">
 
 The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking and budgets), the ports and
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
@@ -36,47 +36,55 @@ The head is the **release 1.4 candidate**, a new layout of the top:
 - the interface gives the BUSY figures of the repaired handshake, measured by `scripts/busy_figures.sh`
   (`runs/busy-figures-1.rst`).
 
-The tile's RTL and flow are release 1.3's, and a build of a2dd360 rebuilt release 1.3's tile exactly (its final
-DEF has release 1.3's checksum). The candidate's sign-off from a clean checkout has not finished yet, so
-the Release 1.4 column below is still open.
+`make signoff` from a clean checkout of a2dd360 with an empty build folder (`runs/clean-signoff-9.rst`) rebuilt
+release 1.3's tile exactly (its final DEF has release 1.3's checksum; SIGNOFF PASS) and laid out the top again.
+The top passed every check of the command but two: the n-well tool item, and `record`, because the new layout
+has 3.0% more wire and six fewer endpoints under exceptions than `runs/signoff.csv` held for release 1.3's
+layout. Those two figures are now renewed in `runs/signoff.csv`. Every own check that had run by the time of the
+record passed (scan shift, four-state simulation, wells, slice columns, SLVT, utilization, spares, clock network,
+macro power at TT and SS); flat timing of the new layout was still running. `make handoff` on that build wrote
+and read back every view, and the tile's views and the top's LEF are release 1.3's byte for byte
+(`runs/handoff-6.rst`). Release 1.4 is not declared yet: it needs one `make signoff` from a clean checkout that
+shows every part passing.
 
 ## Targets and results
 
 Release 1.3.1's figures come from `clean-signoff-8`, the run of `make signoff` from a clean checkout of 28459c7
-with an empty build folder, and from `handoff-5` on its build; the figures of earlier releases are in their
+with an empty build folder, and from `handoff-5` on its build; the release 1.4 candidate's from `clean-signoff-9`
+(a2dd360) and `handoff-6`; the figures of earlier releases are in their
 release records. The specification's limits are the locked sign-off limits of each level.
 
 | Target | Specification | Release 1.3.1 | Release 1.4 |
 |---|---|---|---|
-| Sustained throughput | 12 symbols per cycle | 12.000 | open |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +4.0 ps setup, +10.7 ps hold at FF; top +89.9 ps setup, +16.4 ps hold at FF; through the used spares at least +691.1 ps setup and +55.7 ps hold at FF | open |
-| Flat timing, top with its sixteen tiles | met in every mode and corner | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile, as release 1.3 | open |
-| Chain inputs, flat against the top alone | none set | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF, as release 1.3 | open |
-| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 26,515 at synthesis, 31,919 routed (456 spares), release 1.3's tile | open |
-| Tile cell area | none set | 3,943 um2 at synthesis, 5,004 um2 routed | open |
-| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 9,510 at synthesis of the changed RTL, 12,161 routed as in release 1.3 (10 of the 228 spares in use) | open |
-| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 522,865 (16 x 31,919 + 12,161) | open |
-| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 433,333 (16 x 26,510 + 9,173), from the changed RTL | open |
-| Tile outline | about 1.6:1, 54% at floorplan | 115.182 x 72.630 um (8,366 um2), 63.2% routed | open |
-| Top outline | two columns of eight, channels at most 10 um | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | open |
-| SLVT share | at most 28% of cells per level | tile 3.27%, top 7.09% | open |
-| Slice-column registers outside their column | 0 | 0 of 3,320 | open |
-| Routing layers | tile M1 to M6, top M1 to M7 | as required; the change on V1 to M6 | open |
-| Static IR drop | 1% tile, 2% top | tile 0.26%, top 1.42% | open |
-| Power at TT, workload | none set | 152.8 mW (31.3 mW clock) | open |
-| Power at SS, workload | none set | 133.1 mW (26.5 mW clock) | open |
-| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 621.96 to 723.25 ps / 408.47 to 470.91 ps; tile 264.6 to 322.9 ps / 158.9 to 193.0 ps (as release 1.3, `handoff-5`) | open |
-| Clock slew at TT | at most 60 ps | tile 22.6 ps, top 34.4 ps | open |
-| Slew at SS | Liberty's 320 ps | met at both levels | open |
-| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | open |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (changed top; the new survivor changes no output, design review V2), 100% (tile) | open |
-| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | open |
-| Router and deck DRC | clean | 0 at both levels | open |
-| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | open |
-| Gate-level simulation | every run passes | 22 of 22 at the tile, 24 of 24 at the changed top | open |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back; the tile's views and the top's SDC and LEF (pin order aside) are release 1.3's | open |
-| `make signoff` from an empty build folder | none set | 4 h 14 min (`clean-signoff-8`, with the change and its checks) | open |
-| CI (`bash .ci/run`) | about 20 minutes | 24 min 32 s (clean clone of 7f89d2d, beside the release run) | open |
+| Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +4.0 ps setup, +10.7 ps hold at FF; top +89.9 ps setup, +16.4 ps hold at FF; through the used spares at least +691.1 ps setup and +55.7 ps hold at FF | tile +4.0 ps setup, +10.7 ps hold at FF; top +83.6 ps setup, +16.8 ps hold at FF |
+| Flat timing, top with its sixteen tiles | met in every mode and corner | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile, as release 1.3 | not seen yet (running at the time of `clean-signoff-9`'s record) |
+| Chain inputs, flat against the top alone | none set | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF, as release 1.3 | not seen yet |
+| Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 26,515 at synthesis, 31,919 routed (456 spares), release 1.3's tile | 26,515 at synthesis, 31,919 routed, release 1.3's tile |
+| Tile cell area | none set | 3,943 um2 at synthesis, 5,004 um2 routed | 3,943 um2 at synthesis, 5,004 um2 routed |
+| Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 9,510 at synthesis of the changed RTL, 12,161 routed as in release 1.3 (10 of the 228 spares in use) | 9,442 at synthesis, 12,042 routed (228 spares) |
+| Placed cells in the macro, taps aside (planning figure) | about 605,000 (first estimate 444,000) | 522,865 (16 x 31,919 + 12,161) | 522,746 (16 x 31,919 + 12,042) |
+| Logic cells in the macro, buffers and ties aside (sign-off's `all_levels_cells`) | none set | 433,333 (16 x 26,510 + 9,173), from the changed RTL | 433,274 |
+| Tile outline | about 1.6:1, 54% at floorplan | 115.182 x 72.630 um (8,366 um2), 63.2% routed | 115.182 x 72.630 um (8,366 um2), 63.2% routed |
+| Top outline | two columns of eight, channels at most 10 um | 247.644 x 661.23 um (163,750 um2), 5.13 um channels | 247.644 x 661.23 um (163,750 um2), the LEF release 1.3's |
+| SLVT share | at most 28% of cells per level | tile 3.27%, top 7.09% | tile 3.27%, top 7.78% |
+| Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 |
+| Routing layers | tile M1 to M6, top M1 to M7 | as required; the change on V1 to M6 | as required |
+| Static IR drop | 1% tile, 2% top | tile 0.26%, top 1.42% | tile 0.26%, top 1.44% |
+| Power at TT, workload | none set | 152.8 mW (31.3 mW clock) | 152.8 mW |
+| Power at SS, workload | none set | 133.1 mW (26.5 mW clock) | 133.1 mW |
+| Clock insertion, `clk` pin to registers, SS / FF | none set | macro 621.96 to 723.25 ps / 408.47 to 470.91 ps; tile 264.6 to 322.9 ps / 158.9 to 193.0 ps (as release 1.3, `handoff-5`) | macro 625.74 to 725.57 ps / 410.79 to 469.44 ps; tile as release 1.3 (`handoff-6`) |
+| Clock slew at TT | at most 60 ps | tile 22.6 ps, top 34.4 ps | tile 22.6 ps, top 36.6 ps |
+| Slew at SS | Liberty's 320 ps | met at both levels | met at both levels |
+| Scan chains | 17 at the top, none mixing clocks | 17 shifted through the routed netlists | 17 shifted through the routed netlists |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (changed top; the new survivor changes no output, design review V2), 100% (tile) | 29 of 30 and 18 of 20 (top; survivors design review V1, V2), 100% (tile) |
+| RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels |
+| Router and deck DRC | clean | 0 at both levels | 0 at both levels |
+| LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | tile clean; top clean but for the check's n-well fault, own well check passes |
+| Gate-level simulation | every run passes | 22 of 22 at the tile, 24 of 24 at the changed top | 22 of 22 at the tile, 24 of 24 at the top (a2dd360's bench) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back; the tile's views and the top's SDC and LEF (pin order aside) are release 1.3's | all written and read back; the tile's views and the top's LEF are release 1.3's |
+| `make signoff` from an empty build folder | none set | 4 h 14 min (`clean-signoff-8`, with the change and its checks) | not ended at the time of the record; the top's `record` failed (since renewed) |
+| CI (`bash .ci/run`) | about 20 minutes | 24 min 32 s (clean clone of 7f89d2d, beside the release run) | 17 min 5 s (clean clone of b7be374, beside `make signoff`) |
 
 ## What is closed and what is open
 
