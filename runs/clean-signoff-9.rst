@@ -15,6 +15,9 @@ clone of 1e12aba that reads the same build folder.
     make signoff: top-gds ends at 06:43:23
     make signoff: signoff-top starts beside scan-shift xprop final-checks at 06:43:23
     make signoff: signoff-top ends; macro-power starts at 07:42:02
+    make signoff: macro-power ends; flat-timing starts at 08:00:54
+    make signoff: all parts end at 08:34:05
+    make signoff: FAIL in signoff-top
 
     SIGNOFF PASS mlsd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     FAIL  record       17 of 19 items passed, 0 s
@@ -34,11 +37,31 @@ clone of 1e12aba that reads the same build folder.
     check_spares: 12 groups, 228 cells, 29.22 um2, 1.59% of 1838.7 um2 of cells
     check_clock_network: PASS (6229 cells at the tile, 3161 at the top, each the same after the ECO)
     macro_power: PASS, 152.8 mW at TT
+    macro_power: PASS, 133.1 mW at SS
+    flat_timing: PASS
 
-The run had not ended when this record was written: its macro power at SS and its flat timing were still to
-come, so ``make signoff`` as a whole was not seen to pass or fail here, and it will report ``FAIL in
-signoff-top`` for the record check. A power check at SS of both levels on the same build, in the other clone,
-gave 133.1 mW for the macro (tile 7.851 mW, top's own 7.487 mW).
+``make signoff`` as a whole ended in 5 h 12 min with ``FAIL in signoff-top``, for the record check alone; every
+other part passed. (A power check at SS of both levels on the same build, in the other clone, had given the
+same 133.1 mW: tile 7.851 mW, top's own 7.487 mW.)
+
+Flat timing (``build/flat_timing/summary.txt``, slack in ps; 18 sta sessions, about 10 minutes and 11.5 GB each):
+
+======  ======  =====  ========  ========  =======  ===========  ===========  ==========
+mode    corner  check  flat WNS  tile WNS  top WNS  flat inside  tile inside  difference
+======  ======  =====  ========  ========  =======  ===========  ===========  ==========
+func    SS      setup  9.36      4.04      85.82    9.36         4.04         5.32
+func    SS      hold   31.67     23.14     31.67    36.97        36.97        0.00
+func    TT      setup  206.71    147.23    223.20   237.39       233.77       3.62
+func    TT      hold   22.79     16.75     23.96    22.79        22.79        0.00
+func    FF      setup  289.13    189.94    301.49   357.86       356.06       1.80
+func    FF      hold   13.34     10.71     16.77    13.34        13.34        0.00
+======  ======  =====  ========  ========  =======  ===========  ===========  ==========
+
+Shift mode gives the same hold figures and at least 5,341 ps of setup. No flat total is negative in either
+mode or at any corner. The worst flat setup path lies inside a tile
+(``u_survivor_select``), the worst flat hold path at SS is the top's ``scan_in[16]`` into the fabric's
+acknowledge synchronizer. Through a tile's ``scan_in[0]`` pin, flat and top-alone slack agree within 1.1 ps
+(setup at SS: 133.43 flat, 134.53 top alone).
 
 The tile
 --------
@@ -54,9 +77,9 @@ Every check of the top passed but two: the n-well item of ``lvs``, the command's
 ``signoff/pending`` (tried again with signoff 1.6d, the same 2,096 wells), and ``record``. The record
 compares the run's figures with ``runs/signoff.csv``, whose top row was last written for release 1.3's layout.
 The new layout has 3.0% more wire (322,920 against 313,431 um recorded; release 1.3.1 had 316,335 um) and six
-fewer endpoints under timing exceptions (384 against 390). The six most likely are flip-flops of the handshake
-that no longer take the core reset, which ``rst_n``'s bound reaches through the test-mode bypass; this was not
-traced endpoint by endpoint. ``exceptions`` (16 exceptions, each with a reason, none matching nothing),
+fewer endpoints under timing exceptions (384 against 390). Run ``exceptions-1`` traced them to ``shift``, where
+``rst_n`` reaches three fewer flip-flops: four of the handshake no longer take the core reset, two new ones do,
+and synthesis merged the spine's first reset stage with one of them. ``exceptions`` (16 exceptions, each with a reason, none matching nothing),
 ``constrained`` (no unconstrained endpoint, every crossing bounded) and ``crossings`` pass. Both figures were
 renewed with ``signoff run signoff/mlsd_top.toml --only routing,exceptions,record --record`` on this build.
 
@@ -84,4 +107,4 @@ What runs next
 --------------
 
 ``make signoff`` from a clean checkout of the commit with the renewed record, so that one run shows every part
-passing, then ``make handoff`` on it. Flat timing of this layout was not seen in this record.
+passing, then ``make handoff`` on it.
