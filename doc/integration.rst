@@ -183,13 +183,13 @@ Views that are estimates or partial:
 - SPEF: one extraction at the kit's single set of rules serves all three corners.
 - The tile's models: they give each input's setup and hold as tables of clock and pin slew, with the on-chip
   variation derates in. On the tiles' scan chain inputs, flat timing of the macro with its sixteen tile netlists
-  and the macro timed alone with the models agree within 1.5 ps in ``func`` and ``shift`` (run
-  ``clean-signoff-5``; within 1 ps in ``func`` in release 1.1, run ``release-1-1``). Release 1.0's models read
+  and the macro timed alone with the models agree within 1.1 ps in ``func`` and ``shift`` (run
+  ``clean-signoff-9``; within 1.5 ps in release 1.2, run ``clean-signoff-5``). Release 1.0's models read
   those inputs about 52 ps optimistic at the 133 ps slew of the wire from the south edge.
 - The models hold no ``shift`` timing: scan shift is timed from the netlist, the SPEF and the ``shift`` SDC.
 - Power figures come from a zero-delay simulation of the workload, so glitch power is left out. The macro takes
-  151.5 mW at TT and 133.2 mW at SS in release 1.2, counting each tile with the figure of tile 0, which every
-  beat passes (runs ``signoff-record-1`` and ``clean-signoff-5``).
+  152.8 mW at TT and 133.1 mW at SS in release 1.4, counting each tile with the figure of tile 0, which every
+  beat passes (run ``clean-signoff-9``).
 
 The sign-off constraints take the mean clock arrival from a script that measures it on the layout. The hand-off
 SDC replaces that measurement with the clock pin of the register nearest the mean at SS, TT and FF in the final

@@ -821,20 +821,21 @@ tile's supply pins plus the tile's own, so the limit is split into 1% inside the
 The power below comes from the switching activity of the sustained workload (``+test=workload``) on the routed
 databases, with no glitch power. The top's check counts each tile with the tile's own TT figure, so the macro's
 figure at SS is added up from the two levels' power checks at SS by ``scripts/macro_power.py`` (``make
-macro-power``). Release 1.2's figures (runs ``signoff-record-1`` and ``clean-signoff-5``):
+macro-power``). Release 1.4's figures (run ``clean-signoff-9``):
 
 =========================  ===============  ===============
 Level                      TT 0.7 V 25 C    SS 0.63 V 100 C
 =========================  ===============  ===============
-``mlsd_tile``, each        8.923 mW         7.875 mW
-of it clock                1.728 mW         1.498 mW
-``mlsd_top``, own cells    8.772 mW         7.226 mW
-of it clock                3.118 mW         2.516 mW
-Macro, 16 tiles and top    151.5 mW         133.2 mW
-of it clock                30.8 mW          26.5 mW
+``mlsd_tile``, each        8.984 mW         7.851 mW
+of it clock                1.744 mW         1.481 mW
+``mlsd_top``, own cells    9.072 mW         7.487 mW
+of it clock                3.334 mW         2.692 mW
+Macro, 16 tiles and top    152.8 mW         133.1 mW
+of it clock                31.2 mW          26.4 mW
 =========================  ===============  ===============
 
-Release 1.1 took 169.4 mW at TT and 146.6 mW at SS (run ``power-ss-2``), release 1.0 186.5 mW and 157.4 mW (run
-``power-ss-1``). Leakage is 0.07 mW a tile at TT and 0.58 mW at SS, so the SS figure is lower than the TT one
+Release 1.2 took 151.5 mW at TT and 133.2 mW at SS (runs ``signoff-record-1`` and ``clean-signoff-5``), release
+1.1 169.4 mW and 146.6 mW (run ``power-ss-2``), release 1.0 186.5 mW and 157.4 mW (run ``power-ss-1``). Leakage
+is 0.06 mW a tile at TT and 0.55 mW at SS, so the SS figure is lower than the TT one
 only because the supply is 10% lower. The tile's figure is that of tile 0, in the spine's first row, which every
 beat passes; the tiles further north see fewer broadcast toggles, so the macro's figure counts the tiles high.

@@ -40,9 +40,10 @@ The head is the **release 1.4 candidate**, a new layout of the top:
 release 1.3's tile exactly (its final DEF has release 1.3's checksum; SIGNOFF PASS) and laid out the top again.
 The top passed every check of the command but two: the n-well tool item, and `record`, because the new layout
 has 3.0% more wire and six fewer endpoints under exceptions than `runs/signoff.csv` held for release 1.3's
-layout. Those two figures are now renewed in `runs/signoff.csv`. Every own check that had run by the time of the
-record passed (scan shift, four-state simulation, wells, slice columns, SLVT, utilization, spares, clock network,
-macro power at TT and SS); flat timing of the new layout was still running. `make handoff` on that build wrote
+layout. Those two figures are now renewed in `runs/signoff.csv`. Every own check passed (scan shift, four-state
+simulation, wells, slice columns, SLVT, utilization, spares, clock network, macro power at TT and SS, flat timing
+in both modes and three corners). The six fewer excepted endpoints are three flip-flops that `rst_n` no longer
+reaches in `shift` (`runs/exceptions-1.rst`). `make handoff` on that build wrote
 and read back every view, and the tile's views and the top's LEF are release 1.3's byte for byte
 (`runs/handoff-6.rst`). Release 1.4 is not declared yet: it needs one `make signoff` from a clean checkout that
 shows every part passing.
@@ -58,8 +59,8 @@ release records. The specification's limits are the locked sign-off limits of ea
 |---|---|---|---|
 | Sustained throughput | 12 symbols per cycle | 12.000 | 12.000 |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 0.903 ns | tile +4.0 ps setup, +10.7 ps hold at FF; top +89.9 ps setup, +16.4 ps hold at FF; through the used spares at least +691.1 ps setup and +55.7 ps hold at FF | tile +4.0 ps setup, +10.7 ps hold at FF; top +83.6 ps setup, +16.8 ps hold at FF |
-| Flat timing, top with its sixteen tiles | met in every mode and corner | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile, as release 1.3 | not seen yet (running at the time of `clean-signoff-9`'s record) |
-| Chain inputs, flat against the top alone | none set | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF, as release 1.3 | not seen yet |
+| Flat timing, top with its sixteen tiles | met in every mode and corner | every mode and corner met, worst +9.97 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile, as release 1.3 | every mode and corner met, worst +9.36 ps of setup at SS and +13.34 ps of hold at FF, both inside a tile |
+| Chain inputs, flat against the top alone | none set | within 1 ps: +110.7 / +111.7 ps setup at SS, +73.9 / +74.0 ps hold at FF, as release 1.3 | within 1.1 ps: +133.4 / +134.5 ps setup at SS, +74.3 / +74.4 ps hold at FF |
 | Tile cells (planning figure) | about 36,500 (first estimate 27,000) | 26,515 at synthesis, 31,919 routed (456 spares), release 1.3's tile | 26,515 at synthesis, 31,919 routed, release 1.3's tile |
 | Tile cell area | none set | 3,943 um2 at synthesis, 5,004 um2 routed | 3,943 um2 at synthesis, 5,004 um2 routed |
 | Top's own cells (planning figure) | about 7,500 (first estimate 12,000) | 9,510 at synthesis of the changed RTL, 12,161 routed as in release 1.3 (10 of the 228 spares in use) | 9,442 at synthesis, 12,042 routed (228 spares) |
@@ -71,8 +72,8 @@ release records. The specification's limits are the locked sign-off limits of ea
 | Slice-column registers outside their column | 0 | 0 of 3,320 | 0 of 3,320 |
 | Routing layers | tile M1 to M6, top M1 to M7 | as required; the change on V1 to M6 | as required |
 | Static IR drop | 1% tile, 2% top | tile 0.26%, top 1.42% | tile 0.26%, top 1.44% |
-| Power at TT, workload | none set | 152.8 mW (31.3 mW clock) | 152.8 mW |
-| Power at SS, workload | none set | 133.1 mW (26.5 mW clock) | 133.1 mW |
+| Power at TT, workload | none set | 152.8 mW (31.3 mW clock) | 152.8 mW (31.2 mW clock) |
+| Power at SS, workload | none set | 133.1 mW (26.5 mW clock) | 133.1 mW (26.4 mW clock) |
 | Clock insertion, `clk` pin to registers, SS / FF | none set | macro 621.96 to 723.25 ps / 408.47 to 470.91 ps; tile 264.6 to 322.9 ps / 158.9 to 193.0 ps (as release 1.3, `handoff-5`) | macro 625.74 to 725.57 ps / 410.79 to 469.44 ps; tile as release 1.3 (`handoff-6`) |
 | Clock slew at TT | at most 60 ps | tile 22.6 ps, top 34.4 ps | tile 22.6 ps, top 36.6 ps |
 | Slew at SS | Liberty's 320 ps | met at both levels | met at both levels |
@@ -83,7 +84,7 @@ release records. The specification's limits are the locked sign-off limits of ea
 | LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | tile clean; top clean but for the check's n-well fault, own well check passes |
 | Gate-level simulation | every run passes | 22 of 22 at the tile, 24 of 24 at the changed top | 22 of 22 at the tile, 24 of 24 at the top (a2dd360's bench) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back; the tile's views and the top's SDC and LEF (pin order aside) are release 1.3's | all written and read back; the tile's views and the top's LEF are release 1.3's |
-| `make signoff` from an empty build folder | none set | 4 h 14 min (`clean-signoff-8`, with the change and its checks) | not ended at the time of the record; the top's `record` failed (since renewed) |
+| `make signoff` from an empty build folder | none set | 4 h 14 min (`clean-signoff-8`, with the change and its checks) | 5 h 12 min, every part passed but the top's `record` (since renewed) |
 | CI (`bash .ci/run`) | about 20 minutes | 24 min 32 s (clean clone of 7f89d2d, beside the release run) | 17 min 5 s (clean clone of b7be374, beside `make signoff`) |
 
 ## What is closed and what is open
