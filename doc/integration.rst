@@ -3,8 +3,8 @@ Salakot-MLSD Integration
 ========================
 
 ``mlsd_top`` is an ASAP7 hard macro of 247.644 x 661.23 um that detects one quarter of a 53.125 GBd PAM8 lane.
-These notes describe the release 1.4 candidate, and their figures were measured on its build from an empty folder (runs
-``clean-signoff-9`` and ``handoff-6``) unless another run is named. Releases 1.1 to 1.3.1 have the same outline,
+These notes describe release 1.4, and their figures were measured on the build from an empty folder of its design
+inputs (runs ``clean-signoff-9`` and ``handoff-6``) unless another run is named. Releases 1.1 to 1.3.1 have the same outline,
 pins and straps, and release 1.4's abstract is release 1.3's byte for byte. Release 1.0 (commit bf98a08) is
 269.68 x 728.73 um, with its pins and straps at the positions that its own notes give.
 Its south edge abuts the lane equalizer, and the samples, AHB-Lite, the clocks, the resets and the test pins enter

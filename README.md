@@ -8,7 +8,7 @@ and reassembles the output in order. Each tile decodes two blocks interleaved wi
 survivor-select loop and a register exchange for the soft output. Configuration sits behind a 32-bit AHB-Lite
 port on a 400 MHz fabric clock. There are no memories.
 
-<img src="runs/images/release-1-4-top-layout.png" width="160" alt="mlsd_top of the release 1.4 candidate, routed, M4 to M9: sixteen tiles beside the spine">
+<img src="runs/images/release-1-4-top-layout.png" width="160" alt="mlsd_top of release 1.4, routed, M4 to M9: sixteen tiles beside the spine">
 
 The specification is in `doc/plan.rst` (formats, algorithm, floorplan, clocking and budgets), the ports and
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and integration notes in
@@ -16,43 +16,37 @@ registers in `doc/interface.rst`, the design review in `doc/design_review.rst` a
 
 ## Status
 
-**Release 1.3.1** (commit 28459c7, `runs/release-1-3-1.rst`) is the current release, metal revision 1 of
-release 1.3's base. **The design is not signed off**: the tile has SIGNOFF PASS, and the top is SIGNOFF OPEN on
-the n-well item of its `lvs` alone, a fault of the sign-off command listed in `signoff/pending`, for which the
+**Release 1.4** (the commit that adds `runs/release-1-4.rst`) is the current release, a new layout of the top.
+**The design is not signed off**: the tile has SIGNOFF PASS, and `signoff run --release` fails the top on the
+n-well item of its `lvs` alone, a fault of the sign-off command listed in `signoff/pending`, for which the
 project's own well check stands in.
 
-The head is the **release 1.4 candidate**, a new layout of the top:
-
-- the enable handshake behind STATUS.BUSY is four-phase across the core reset. The core holds its
+- The enable handshake behind STATUS.BUSY is four-phase across the core reset. The core holds its
   acknowledgement until the request falls, and the core reset leaves the request synchronizer and the
   acknowledgement alone. BUSY no longer clears and sets again with no event, nor clears before the core has
-  settled (`runs/busy-handshake-1.rst`, design review B1 to B4);
-- the narrow AHB-Lite reads of release 1.3.1 are in the RTL, and ID reads 0x4D4C_0200 (interface, Changes);
-- the top's bench checks on every STATUS read that BUSY stays 0 once it has read 0 and reads 0 only with the
-  core settled, and its `ahb` run works through changes of ENABLE on consecutive transfers and resets at their
+  settled (`runs/busy-handshake-1.rst`, design review B1 to B4).
+- The narrow AHB-Lite reads of release 1.3.1 are in the RTL, and ID reads 0x4D4C_0200 (interface, Changes).
+- The top's bench checks on every STATUS read that BUSY stays 0 once it has read 0 and reads 0 only with the
+  core settled; its `ahb` run works through changes of ENABLE on consecutive transfers and resets at their
   minimum length, with STATUS read on every `hclk` cycle. It fails on release 1.3.1's enable core and on each of
   three planted faults of the handshake, which stand in the sign-off configuration with the six of the narrow
-  reads;
-- the interface gives the BUSY figures of the repaired handshake, measured by `scripts/busy_figures.sh`
+  reads.
+- The interface gives the BUSY figures of the repaired handshake, measured by `scripts/busy_figures.sh`
   (`runs/busy-figures-1.rst`).
 
-`make signoff` from a clean checkout of a2dd360 with an empty build folder (`runs/clean-signoff-9.rst`) rebuilt
-release 1.3's tile exactly (its final DEF has release 1.3's checksum; SIGNOFF PASS) and laid out the top again.
-The top passed every check of the command but two: the n-well tool item, and `record`, because the new layout
-has 3.0% more wire and six fewer endpoints under exceptions than `runs/signoff.csv` held for release 1.3's
-layout. Those two figures are now renewed in `runs/signoff.csv`. Every own check passed (scan shift, four-state
-simulation, wells, slice columns, SLVT, utilization, spares, clock network, macro power at TT and SS, flat timing
-in both modes and three corners). The six fewer excepted endpoints are three flip-flops that `rst_n` no longer
-reaches in `shift` (`runs/exceptions-1.rst`). `make handoff` on that build wrote
-and read back every view, and the tile's views and the top's LEF are release 1.3's byte for byte
-(`runs/handoff-6.rst`). Release 1.4 is not declared yet: it needs one `make signoff` from a clean checkout that
-shows every part passing.
+`make signoff` from a clean checkout of a2dd360, whose design inputs release 1.4 keeps byte for byte, with an
+empty build folder (`runs/clean-signoff-9.rst`) rebuilt release 1.3's tile exactly and laid out the top again;
+every part passed but the top's `record` (3.0% more wire, six fewer excepted endpoints, `runs/exceptions-1.rst`),
+whose figures were then renewed. `signoff run --release` on that build with release 1.4's bench and record then
+passed every check of both levels but the n-well item, and `make handoff` wrote and read back every view
+(`runs/handoff-6.rst`). A `make signoff` of the release commit itself showing every part passing was not seen
+(`runs/release-1-4.rst`).
 
 ## Targets and results
 
 Release 1.3.1's figures come from `clean-signoff-8`, the run of `make signoff` from a clean checkout of 28459c7
-with an empty build folder, and from `handoff-5` on its build; the release 1.4 candidate's from `clean-signoff-9`
-(a2dd360) and `handoff-6`; the figures of earlier releases are in their
+with an empty build folder, and from `handoff-5` on its build; release 1.4's from `clean-signoff-9` (a2dd360),
+`handoff-6` and the release bars run on that build (`runs/release-1-4.rst`); the figures of earlier releases are in their
 release records. The specification's limits are the locked sign-off limits of each level.
 
 | Target | Specification | Release 1.3.1 | Release 1.4 |
@@ -82,24 +76,25 @@ release records. The specification's limits are the locked sign-off limits of ea
 | RTL coverage, lines and branches | 90% each | 100% and 100% at both levels | 100% and 100% at both levels |
 | Router and deck DRC | clean | 0 at both levels | 0 at both levels |
 | LVS (metal traced to pins) | clean | tile clean; top clean but for the check's n-well fault, own well check passes | tile clean; top clean but for the check's n-well fault, own well check passes |
-| Gate-level simulation | every run passes | 22 of 22 at the tile, 24 of 24 at the changed top | 22 of 22 at the tile, 24 of 24 at the top (a2dd360's bench) |
+| Gate-level simulation | every run passes | 22 of 22 at the tile, 24 of 24 at the changed top | 22 of 22 at the tile, 24 of 24 at the top (release 1.4's bench, release bars run) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | all written and read back; the tile's views and the top's SDC and LEF (pin order aside) are release 1.3's | all written and read back; the tile's views and the top's LEF are release 1.3's |
 | `make signoff` from an empty build folder | none set | 4 h 14 min (`clean-signoff-8`, with the change and its checks) | 5 h 12 min, every part passed but the top's `record` (since renewed) |
-| CI (`bash .ci/run`) | about 20 minutes | 24 min 32 s (clean clone of 7f89d2d, beside the release run) | 17 min 5 s (clean clone of b7be374, beside `make signoff`) |
+| CI (`bash .ci/run`) | about 20 minutes | 24 min 32 s (clean clone of 7f89d2d, beside the release run) | 19 min 38 s (clean clone of f733c4e, beside `make signoff`) |
 
 ## What is closed and what is open
 
-In release 1.3.1, closed at the tile: every check of `signoff run` (SIGNOFF PASS), the record check included.
-Closed at the changed top: every check but the n-well item of `lvs`. Own checks passing on the same build
-(`runs/clean-signoff-8.rst`): release 1.3's base rebuilt and held to its final DEFs and tile GDS, the checks of
-the metal change, scan shift through all 17 chains, the four-state simulation of both RTLs, the n-well tap check
-of both GDS files, slice columns, SLVT share, utilization, spares, the clock network, the macro's power at TT and
-SS, and flat timing of the changed top with its sixteen tiles in both modes and three corners. `make handoff`
-writes and reads back every view (`runs/handoff-5.rst`).
+In release 1.4, closed at the tile: every check of `signoff run --release` (SIGNOFF PASS), the record check
+included. Closed at the top: every check but the n-well item of `lvs`, the record, gate-level runs of release
+1.4's bench and the nine planted faults included (`runs/release-1-4.rst`). Own checks passing on the build of
+`clean-signoff-9`: scan shift through all 17 chains, the four-state simulation, the n-well tap check of both GDS
+files, slice columns, SLVT share, utilization, spares, the clock network, the macro's power at TT and SS, and
+flat timing of the top with its sixteen tiles in both modes and three corners. `make handoff` writes and reads
+back every view (`runs/handoff-6.rst`). Open for the release process: one `make signoff` of the release commit
+showing every part passing (`runs/release-1-4.rst`, Not seen).
 
-At the head, `make ci` passes from a clean clone (b7be374, 17 min 5 s): the bench, mutants and coverage of both
+At the head, `make ci` passes from a clean clone (f733c4e, 19 min 38 s): the bench, mutants and coverage of both
 levels, and the flow through placement with `signoff run --early` on both levels. The planted faults of the top
-(nine) are caught (`signoff run --only faults` at a2dd360).
+(nine) are caught (release bars run).
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -144,6 +139,7 @@ fault of the command that stays in `signoff/pending`.
 
 | Release | Commit | What it is | `make signoff` from a clean checkout | Record |
 |---|---|---|---|---|
+| 1.4 | the commit adding its record | new layout of the top: four-phase enable handshake, narrow reads in the RTL, ID 0x4D4C_0200 | 5 h 12 min of a2dd360, `record` failed and renewed (`clean-signoff-9`); release bars on that build | `runs/release-1-4.rst` |
 | 1.3.1 | 28459c7 | metal revision 1 of release 1.3's base: narrow AHB-Lite reads, ID 0x4D4C_0101 | 4 h 14 min (`clean-signoff-8`) | `runs/release-1-3-1.rst` |
 | 1.3 | 1186038 | spare cells at both levels, ECO stage that leaves the clock network alone | 5 h 17 min (`clean-signoff-7`) | `runs/release-1-3.rst` |
 | 1.2 | cd25c13 | power: spine forwarding and the tile's parent clock gates | 4 h 19 min (`clean-signoff-5`) | `runs/release-1-2.rst` |
@@ -164,7 +160,7 @@ change (`make rehearsal`, `eco/rehearsal`) still runs on the head's routed tile.
 vector check, a four-state Icarus simulation of the RTL (`make xprop`), the bench, mutants and coverage at each
 level (`signoff run --only lock,design,bench,mutants,coverage`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
-placed tile and the placed top, and the top's floorplan and scan checks. It took 17 min 5 s from a clean clone of b7be374 on 15 cores, with an empty home, `CI=true` and a `make signoff` run beside it. With a third job beside the
+placed tile and the placed top, and the top's floorplan and scan checks. It took 19 min 38 s from a clean clone of f733c4e on 15 cores, with an empty home, `CI=true` and a `make signoff` run beside it. With a third job beside the
 flow, the top's synthesis ran two Yosys steps at once and failed twice, so `make ci` keeps two.
 
 ## Other targets
