@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is the commit that adds this record. It is a new layout of the top from RTL with a four-phase
+Release 1.4 is commit 7516b9e. It is a new layout of the top from RTL with a four-phase
 enable handshake behind STATUS.BUSY and release 1.3.1's narrow AHB-Lite reads; ID reads 0x4D4C_0200
 (Salakot-MLSD Register Interface, Changes). The tile, the outline, the pins, the clocks and both modes'
 constraints are release 1.3's. Its design inputs (RTL, constraints, flows, sign-off configurations) are those of

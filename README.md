@@ -16,7 +16,7 @@ registers in `doc/interface.rst`, the design review in `doc/design_review.rst` a
 
 ## Status
 
-**Release 1.4** (the commit that adds `runs/release-1-4.rst`) is the current release, a new layout of the top.
+**Release 1.4** (commit 7516b9e, `runs/release-1-4.rst`) is the current release, a new layout of the top.
 **The design is not signed off**: the tile has SIGNOFF PASS, and `signoff run --release` fails the top on the
 n-well item of its `lvs` alone, a fault of the sign-off command listed in `signoff/pending`, for which the
 project's own well check stands in.
@@ -139,7 +139,7 @@ fault of the command that stays in `signoff/pending`.
 
 | Release | Commit | What it is | `make signoff` from a clean checkout | Record |
 |---|---|---|---|---|
-| 1.4 | the commit adding its record | new layout of the top: four-phase enable handshake, narrow reads in the RTL, ID 0x4D4C_0200 | 5 h 12 min of a2dd360, `record` failed and renewed (`clean-signoff-9`); release bars on that build | `runs/release-1-4.rst` |
+| 1.4 | 7516b9e | new layout of the top: four-phase enable handshake, narrow reads in the RTL, ID 0x4D4C_0200 | 5 h 12 min of a2dd360, `record` failed and renewed (`clean-signoff-9`); release bars on that build | `runs/release-1-4.rst` |
 | 1.3.1 | 28459c7 | metal revision 1 of release 1.3's base: narrow AHB-Lite reads, ID 0x4D4C_0101 | 4 h 14 min (`clean-signoff-8`) | `runs/release-1-3-1.rst` |
 | 1.3 | 1186038 | spare cells at both levels, ECO stage that leaves the clock network alone | 5 h 17 min (`clean-signoff-7`) | `runs/release-1-3.rst` |
 | 1.2 | cd25c13 | power: spine forwarding and the tile's parent clock gates | 4 h 19 min (`clean-signoff-5`) | `runs/release-1-2.rst` |
