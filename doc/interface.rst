@@ -322,9 +322,10 @@ first ``hclk`` edge at which ``ahb_hresetn`` is sampled low.
    * - STATUS.RUNNING
      - Shows a change of the core's RUN state at most 3 ``hclk`` edges after it.
    * - STATUS.BUSY
-     - Reads 0 at most 8 ``hclk`` edges after the core has settled when no handshake is open at the last change
-       of ENABLE. When one is, as after changes on consecutive transfers or a change soon after a fabric reset,
-       it reads 0 at most 16 ``hclk`` edges after the core has settled.
+     - Reads 0 at most 8 ``hclk`` edges after the core has settled, or at the 9th ``hclk`` edge after H if that
+       is later, when no handshake is open at the last change of ENABLE. When one is, as after changes on
+       consecutive transfers or a change soon after a fabric reset, it reads 0 at most 16 ``hclk`` edges after
+       the core has settled.
 
 
 Where requests meet

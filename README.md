@@ -31,8 +31,8 @@ project's own well check stands in.
   minimum length, with STATUS read on every `hclk` cycle. It fails on release 1.3.1's enable core and on each of
   three planted faults of the handshake, which stand in the sign-off configuration with the six of the narrow
   reads.
-- The interface gives the BUSY figures of the repaired handshake, measured by `scripts/busy_figures.sh`
-  (`runs/busy-figures-1.rst`).
+- The interface gives the BUSY figures of the repaired handshake; those counted from the settle and from the
+  resets are measured by `scripts/busy_figures.sh` (`runs/busy-figures-1.rst`).
 
 `make signoff` from a clean checkout of a2dd360, whose design inputs release 1.4 keeps byte for byte, with an
 empty build folder (`runs/clean-signoff-9.rst`) rebuilt release 1.3's tile exactly and laid out the top again;
@@ -122,7 +122,11 @@ Weaknesses found and not yet mended:
   `runs/handoff-4.rst`). Not traced.
 - The STATUS.BUSY figures hold with both clocks at their nominal periods; other periods were not simulated.
   The figure for a change that meets an open handshake (16 `hclk` edges after the settle) is derived and
-  measured (at most 15 seen), not checked by the bench, since the settle is not seen at a port.
+  measured (at most 15 seen), not checked by the bench, since the settle is not seen at a port. The bound of
+  the 9th `hclk` edge after the CTRL write, for a request that reaches a core already settled (a write of 0
+  just after a core reset with ENABLE set), is neither measured by `scripts/busy_figures.sh`, whose probe
+  counts from the settle, nor checked by the bench; whether the 16-edge figure needs a like bound in that case
+  was not examined.
 - The general fixes for routing a boxed-in metal change (movable kept vias, cutting tie-net branches) listed in
   `runs/metal-rev1-1.rst` are not written.
 
