@@ -112,8 +112,12 @@ Weaknesses found and not yet mended:
 - The tile's input budget gives every input a minimum delay of 0 ps, so the tile pads each input to hold on its
   own: flat, each tile input holds 43 to 63 ps more at FF than the tile alone finds, and the tile carries 466 to
   528 hold buffers behind its inputs (`runs/input-hold-1.rst`). Recorded only.
-- In release 1.3 the top's functional hold buffers rose from 57 to 143 and its clock slew at TT from 25.6 to
-  34.4 ps (limit 60 ps), all on the `out_data` outputs of row 0's east tile; not traced.
+- 144 of the top's 147 functional hold buffers sit on the `out_data` nets of row 0's east tile, one a bit
+  (14.7 um2). That tile's clock pin gets no balancing stage at global route, being less than half a stage
+  early, so it sees the clock 13.9 ps before row 0's west tile at FF, and row 0's chain OR has two inputs where
+  the other rows have three; unbuffered, its worst path would hold 19.3 ps, under the repair's 25 ps margin
+  (`runs/chain-hold-1.rst`). Not mended. The top's worst clock slew at TT, 36.6 ps (limit 60 ps) at a row-4
+  spine register, is not traced.
 - The tile's insertion grew by about 50 ps with the parent clock gates in release 1.2; the clock tree lever of
   the power review (skew target, leaf fanout, buffer sizes) was not tried.
 - Power is measured on tile 0, which every beat passes, so the spine's saving in the northern tiles is not in
@@ -190,6 +194,10 @@ flow, the top's synthesis ran two Yosys steps at once and failed twice, so `make
   protect, and `scripts/glitch_power.sh` compares the tile's power from a simulation with its SDF delays against
   one without (`runs/power-1.rst`). Icarus annotates the routed tile's SDF too slowly for that comparison to
   finish here, so no glitch figure is given (`runs/glitch-1.rst`).
+- Timing probes, run by hand on the top's databases: `scripts/excepted_endpoints.tcl` lists the endpoints under
+  each timing exception (`runs/exceptions-1.rst`), and `scripts/chain_hold.tcl` gives hold at FF from each
+  tile's `out_data` into its row's output chain register, with the clock arrivals and the hold buffers' share
+  (`runs/chain-hold-1.rst`).
 
 ## Tools
 
