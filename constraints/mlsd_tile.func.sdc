@@ -28,10 +28,13 @@ set spine [at_mean_arrival clk]
 # every output leaves from one, while the spine stage across the channel has the
 # longer wire and the output chain's OR. The tile therefore keeps 40% of the
 # period and the spine gets 60% (542 ps), as the Specification derives under
-# Tile port budgets.
+# Tile port budgets. On the hold side the spine stage's clock-to-output and the
+# channel's wire deliver every input at least 30 ps after the mean clock
+# arrival, so the tile pads its inputs only beyond that; the top times the
+# spine's part against the hold that the tile's views give at each pin.
 set spine_inputs [get_ports {rst_n bc_* tbl_*}]
 set_input_delay {*}$spine -max 542 $spine_inputs
-set_input_delay {*}$spine -min 0 $spine_inputs
+set_input_delay {*}$spine -min 30 $spine_inputs
 set spine_outputs [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$spine -max 542 $spine_outputs
 set_output_delay {*}$spine -min 0 $spine_outputs
@@ -40,7 +43,7 @@ set_output_delay {*}$spine -min 0 $spine_outputs
 # so case analysis cannot hold it. It is timed as a spine input instead, which its
 # port register meets easily, and needs no exception.
 set_input_delay {*}$spine -max 542 [get_ports {tile_id[*]}]
-set_input_delay {*}$spine -min 0 [get_ports {tile_id[*]}]
+set_input_delay {*}$spine -min 30 [get_ports {tile_id[*]}]
 
 # Scan data. The chains shift only with scan_en high, but the scan flops time SI
 # whatever SE holds, so the ports keep the spine budget here rather than take an

@@ -32,10 +32,11 @@ set_output_delay {*}$spine -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$spine -min 0 [get_ports {scan_out[*]}]
 
 # Spine interface. The functional ports stay driven by the spine flops while
-# scan data shifts, so they keep their functional budgets and hold checks.
+# scan data shifts, so they keep their functional budgets and hold checks,
+# the 30 ps minimum on the inputs included.
 set spine_inputs [get_ports {rst_n bc_* tbl_* tile_id[*]}]
 set_input_delay {*}$spine -max 542 $spine_inputs
-set_input_delay {*}$spine -min 0 $spine_inputs
+set_input_delay {*}$spine -min 30 $spine_inputs
 set spine_outputs [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$spine -max 542 $spine_outputs
 set_output_delay {*}$spine -min 0 $spine_outputs

@@ -800,16 +800,26 @@ the spine and the channel, the three-input OR of the output chain, and the offse
 registers may have from the mean clock arrival. Inside the tile the port registers sit next to the pins. The tile
 therefore gets 40% of the period and the spine 60%.
 
-============================================  ====================================  ===================
+============================================  ====================================  =========================
 Ports                                         Tile side                             Tile SDC
-============================================  ====================================  ===================
-``bc_*``, ``tbl_*``, ``rst_n``, ``tile_id``   40% (361 ps), pin to first register   input delay 542 ps
+============================================  ====================================  =========================
+``bc_*``, ``tbl_*``, ``rst_n``, ``tile_id``   40% (361 ps), pin to first register   input delay 542 ps, at
+                                                                                    least 30 ps
 ``out_valid``, ``out_data``                   40% (361 ps), register to pin         output delay 542 ps
 ``scan_in``, ``scan_out``, ``scan_en``        50% of 10 ns in ``shift``             5 ns each way
-============================================  ====================================  ===================
+============================================  ====================================  =========================
 
-On the hold side each budget is zero, and each side keeps its own part of the path at least as long as its own
-register's offset from the mean clock arrival plus the hold requirement, so the two halves add to a safe path.
+On the hold side the spine's part of each path into ``bc_*``, ``tbl_*``, ``rst_n`` and ``tile_id`` is at least
+30 ps: the spine stage's clock-to-output and the wire across the channel deliver each of these inputs at least
+30 ps after the mean clock arrival at the tile's registers, and the tile keeps the rest of its hold requirement
+behind the pin. Every other hold budget is zero. Each side keeps its own part of the path at least as long as its
+own register's offset from the mean clock arrival plus the hold requirement, with 30 ps moved from the tile's
+side to the spine's at those inputs, so the two halves add to a safe path. The tile's timing views give
+the tile's own hold requirement at each pin, timed from an input delay of zero, so the top's timing checks the
+spine's part against it directly, and flat timing checks the whole path. The spine's part was at least 43 ps
+more than a zero budget needs at every tile input at FF in run ``input-hold-1``; with a zero budget the tile
+padded each of these inputs with about four hold buffers of its own.
+
 ``test_mode`` and, in ``func``, ``scan_en`` are constant by case analysis.
 
 Power

@@ -28,11 +28,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# spine stages drive the tile's inputs and capture its outputs (Specification, Tile port budgets)
+# spine stages drive the tile's inputs and capture its outputs (Specification, Tile port budgets);
+# the spine's clock-to-output and wire give the inputs at least 30 ps on the hold side
 [[timing.port]]
 name = ["bc_*", "tbl_*", "rst_n", "tile_id*"]
 modes = ["func"]
-input_ns = [0.0, 0.542]
+input_ns = [0.03, 0.542]
 
 [[timing.port]]
 name = ["out_*"]
@@ -50,7 +51,7 @@ output_ns = [0.0, 0.542]
 [[timing.port]]
 name = ["bc_*", "tbl_*", "rst_n", "tile_id*"]
 modes = ["shift"]
-input_ns = [0.0, 0.542]
+input_ns = [0.03, 0.542]
 
 [[timing.port]]
 name = ["out_*"]
