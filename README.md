@@ -175,7 +175,8 @@ change (`make rehearsal`, `eco/rehearsal`) still runs on the head's routed tile.
 vector check, a four-state Icarus simulation of the RTL (`make xprop`), the bench, mutants and coverage at each
 level (`signoff run --only lock,design,bench,mutants,coverage`), the tile's flow through placement with its
 constraint, supply, floorplan, scan, utilization, SLVT and slice-column checks, `signoff run --early` on the
-placed tile and the placed top, and the top's floorplan and scan checks. It took 19 min 38 s from a clean clone of f733c4e on 15 cores, with an empty home, `CI=true` and a `make signoff` run beside it. With a third job beside the
+placed tile and the placed top, and the top's floorplan and scan checks. It took 16 min 29 s from a clean clone of 01578e1 on 15 cores, with an empty home, `CI=true` and a `make signoff`
+run beside it (the top's build and the tile's sign-off). With a third job beside the
 flow, the top's synthesis ran two Yosys steps at once and failed twice, so `make ci` keeps two.
 
 ## Other targets
