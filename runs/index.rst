@@ -80,6 +80,8 @@ handoff-6          both        views              n/a        n/a        n/a     
 exceptions-1       mlsd_top    timing probe       n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 chain-hold-1       mlsd_top    hold probe         n/a        n/a        n/a         n/a        n/a   n/a              n/a                n/a
 input-budget-1     mlsd_tile   global route       +5.0       0          +15.2 FF    n/a        n/a   n/a              n/a                n/a
+input-budget-1     mlsd_tile   routed, ECO        +3.1       0          +10.5 FF    n/a        0     31,594           4,981              n/a
+clean-signoff-10   both        make signoff       +4.0       0          +10.7 FF    n/a        0     31,919 / 12,042  5,004.4 / 1,838.7  8,366 / 163,750
 release-1-4        both        release record     +4.0       0          +10.7 FF    n/a        0     31,919 / 12,042  5,004.4 / 1,838.7  8,366 / 163,750
 =================  ==========  =================  =========  =========  ==========  =========  ====  ===============  =================  ================
 
@@ -105,6 +107,6 @@ Records: ``tile-synth-depth.rst``, ``tile-place-1.rst``, ``tile-cts-1.rst``, ``t
 ``input-hold-1.rst``, ``clean-signoff-6.rst``, ``rehearsal-1.rst``, ``release-1-3.rst``, ``rehearsal-2.rst``,
 ``clean-signoff-7.rst``, ``handoff-4.rst``, ``metal-rev1-1.rst``, ``rehearsal-3.rst``, ``clean-signoff-8.rst``,
 ``handoff-5.rst``, ``release-1-3-1.rst``, ``busy-handshake-1.rst``, ``busy-figures-1.rst``, ``clean-signoff-9.rst``, ``handoff-6.rst``,
-``exceptions-1.rst``, ``release-1-4.rst``, ``chain-hold-1.rst``, ``input-budget-1.rst``.
+``exceptions-1.rst``, ``release-1-4.rst``, ``chain-hold-1.rst``, ``input-budget-1.rst``, ``clean-signoff-10.rst``.
 The DRC column counts the router's markers; the decks' own DRC is in the
 sign-off records.

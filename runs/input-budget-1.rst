@@ -8,8 +8,9 @@ own ``make signoff`` run in this session (7516b9e, the same design inputs with `
 stage. ``scripts/hold_buffers.tcl`` and ``scripts/port_hold_buffers.tcl`` counted the hold buffers on each
 ``grt.odb``; the timing figures are the stage's own log lines (``global_route_repaired``, global-route
 parasitics). The 30 ps clone's SDCs and a copy of the changed ``signoff/mlsd_tile.toml`` then passed
-``signoff run --early`` on its placed tile (lock, placement, exceptions, constrained, sdc: 5 passed).
-No clone was routed.
+``signoff run --early`` on its placed tile (lock, placement, exceptions, constrained, sdc: 5 passed). A third
+clone, of 01578e1, which carries the 30 ps budget, was built with ``make tile-final`` to the routed tile (see
+Routed below).
 
 Question
 --------
@@ -41,6 +42,31 @@ and 120 where the class count has 528, 194 and 127): ``bc_data`` 384, 131 and 95
 4 and 0; ``rst_n`` 1, 0 and 0; the other 32 pins 120, 52 and 25. At 30 ps most inputs keep one buffer of the
 four.
 
+Routed
+------
+
+``make tile-final`` from an empty build folder in a clone of 01578e1 (the 30 ps budget; its global-route
+figures are the 30 ps column's), beside the release commit's ``make signoff``; route, ECO and finish took about
+2 h under that load. The stage logs' own figures (routed parasitics), against the release commit's tile:
+
+======================================  ===========  ===========
+Routed tile                             ``-min 0``   ``-min 30``
+======================================  ===========  ===========
+Router violations                       0            0
+Setup WNS at SS, routed (ps)            -0.5         -3.6
+Setup WNS at SS after the ECO (ps)      +4.0         +3.1
+Hold WNS at SS / TT / FF (ps)           37.0 / 22.8  33.2 / 21.8
+                                        / 13.3       / 10.5
+Hold buffers (final)                    784          452
+  on the spine inputs                   528          194
+Cells (final)                           31,919       31,594
+Cell area (um2)                         5,004.4      4,980.8
+======================================  ===========  ===========
+
+Routed, the new tile missed setup at SS by 3.6 ps (the release's by 0.5 ps), and the ECO stage closed it to
++3.1 ps. ``signoff run`` was not run on the whole new tile; its views,
+the top and flat timing with them were not built.
+
 The top's side
 --------------
 
@@ -59,6 +85,6 @@ The specification's tile budget now gives these inputs a minimum of 30 ps (Tile 
 SDCs and sign-off configuration carry it. 30 ps rather than 40: it keeps the setup figure at global route
 (+5.0 ps against +1.3 ps) and leaves the top more of the spine's margin; 40 ps would take out 67 more buffers
 a tile.
-Over sixteen tiles it takes out about 5,300 hold buffers (about 390 um2). Not measured yet: the routed tile's
-timing and power, and the top's timing, layout and flat timing with the new views. The design at this point is
-not laid out past global route and not signed off.
+Over sixteen tiles it takes out about 5,300 hold buffers (about 390 um2); routed, the tile has 325 fewer cells
+and 23.6 um2 less cell area. Not measured yet: the routed tile's sign-off and power, and the top's layout,
+timing and flat timing with the new views. The design with this budget is not signed off.

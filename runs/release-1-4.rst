@@ -32,15 +32,17 @@ Evidence
   release's bench, part E included.
 - CI: ``bash .ci/run`` from a clean clone of f733c4e, empty home, ``CI=true``: exit 0 in 19 min 38 s, beside
   ``make signoff``.
+- ``clean-signoff-10``: ``make signoff`` from a clean checkout of this release's commit, 7516b9e, with an empty
+  build folder, 4 h 42 min: every part passed. The tile has SIGNOFF PASS; the top is OPEN on the n-well item of
+  ``lvs`` alone, and its ``record`` passes 19 of 19. The final DEFs and the GDS geometry of both levels equal
+  ``clean-signoff-9``'s, and so do the sign-off and flat timing figures.
 
-Not seen
---------
+Earlier attempt
+---------------
 
-A ``make signoff`` of this release's own commit showing every part passing was not seen. One started from an
-empty build folder of a clean clone of 2ca6b25 at 08:59; the kernel killed its tile detailed route for memory at
-09:51, while a CI dry run ran beside it. It was restarted at 12:25 in the same folder, where every stage whose
-inputs were unchanged was reused, and had reached the tile's sign-off and the top's build at 14:04 when this
-record was written; its tile's final DEF has release 1.3's checksum (``c6a3f8c1...``), as in ``clean-signoff-9``. Its result is not in this record.
+A first ``make signoff`` of this release's commit started from an empty build folder of a clean clone of 2ca6b25
+(the same design inputs); the kernel killed its tile detailed route for memory, while a CI dry run ran beside
+it. A restart reusing the unchanged stages was stopped in the top's build. ``clean-signoff-10`` replaces it.
 
 Figures
 -------

@@ -39,8 +39,8 @@ empty build folder (`runs/clean-signoff-9.rst`) rebuilt release 1.3's tile exact
 every part passed but the top's `record` (3.0% more wire, six fewer excepted endpoints, `runs/exceptions-1.rst`),
 whose figures were then renewed. `signoff run --release` on that build with release 1.4's bench and record then
 passed every check of both levels but the n-well item, and `make handoff` wrote and read back every view
-(`runs/handoff-6.rst`). A `make signoff` of the release commit itself showing every part passing was not seen
-(`runs/release-1-4.rst`).
+(`runs/handoff-6.rst`). `make signoff` of the release commit itself, from a clean checkout and an empty build
+folder, then passed every part in 4 h 42 min with the same layouts and figures (`runs/clean-signoff-10.rst`).
 
 **Since release 1.4** the head changes the tile's input budget: the spine side gives `rst_n`, `bc_*`, `tbl_*`
 and `tile_id` at least 30 ps on the hold side (specification, Tile port budgets), in the tile's SDCs and
@@ -154,7 +154,7 @@ fault of the command that stays in `signoff/pending`.
 
 | Release | Commit | What it is | `make signoff` from a clean checkout | Record |
 |---|---|---|---|---|
-| 1.4 | 7516b9e | new layout of the top: four-phase enable handshake, narrow reads in the RTL, ID 0x4D4C_0200 | 5 h 12 min of a2dd360, `record` failed and renewed (`clean-signoff-9`); release bars on that build | `runs/release-1-4.rst` |
+| 1.4 | 7516b9e | new layout of the top: four-phase enable handshake, narrow reads in the RTL, ID 0x4D4C_0200 | 4 h 42 min, every part passed (`clean-signoff-10`); 5 h 12 min of a2dd360, `record` failed and renewed (`clean-signoff-9`), release bars on that build | `runs/release-1-4.rst` |
 | 1.3.1 | 28459c7 | metal revision 1 of release 1.3's base: narrow AHB-Lite reads, ID 0x4D4C_0101 | 4 h 14 min (`clean-signoff-8`) | `runs/release-1-3-1.rst` |
 | 1.3 | 1186038 | spare cells at both levels, ECO stage that leaves the clock network alone | 5 h 17 min (`clean-signoff-7`) | `runs/release-1-3.rst` |
 | 1.2 | cd25c13 | power: spine forwarding and the tile's parent clock gates | 4 h 19 min (`clean-signoff-5`) | `runs/release-1-2.rst` |
