@@ -64,8 +64,11 @@ Cell area (um2)                         5,004.4      4,980.8
 ======================================  ===========  ===========
 
 Routed, the new tile missed setup at SS by 3.6 ps (the release's by 0.5 ps), and the ECO stage closed it to
-+3.1 ps. ``signoff run`` was not run on the whole new tile; its views,
-the top and flat timing with them were not built.
++3.1 ps. ``signoff run signoff/mlsd_tile.toml --only slack,clocks,electrical`` on that build (with this
+budget's configuration) passed all three: setup +3.14 ps (release 1.4's tile +4.04), hold +7.89 ps at FF
+(release +10.71), on ``scan_in[1]`` to a register-exchange flop's scan input, whose budget is unchanged; the
+worst hold at SS and TT is ``tbl_addr[6]`` at +11.4 and +12.5 ps. The tile's other checks were not run, and
+its views, the top and flat timing with them were not built.
 
 The top's side
 --------------
@@ -86,5 +89,5 @@ SDCs and sign-off configuration carry it. 30 ps rather than 40: it keeps the set
 (+5.0 ps against +1.3 ps) and leaves the top more of the spine's margin; 40 ps would take out 67 more buffers
 a tile.
 Over sixteen tiles it takes out about 5,300 hold buffers (about 390 um2); routed, the tile has 325 fewer cells
-and 23.6 um2 less cell area. Not measured yet: the routed tile's sign-off and power, and the top's layout,
+and 23.6 um2 less cell area. Not measured yet: the routed tile's full sign-off and power, and the top's layout,
 timing and flat timing with the new views. The design with this budget is not signed off.
